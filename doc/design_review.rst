@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and
 the plan. Each finding is a concrete case worked through the plan until it fails. Rows 1 to 12
-come from the first review and rows 13 to 15 from a second review of the revised plan. Each
+come from the first review and rows 13 to 15 from a second review of the revised plan. Row 16
+was found by the top's routing, not by a review, and is listed here because it changes the plan's
+track count. Each
 finding held for the plan as reviewed and is handled by the specification as written
 (:doc:`specification`, :doc:`interface`). "Planned" marks a cover that comes with later work
 (routing, flat timing, sign-off runs).
@@ -128,3 +130,12 @@ finding held for the plan as reviewed and is handled by the specification as wri
      - After an underrun the slot discards beats without ``ts_sop`` as they arrive, also
        while it sends padding or a null packet.
      - ``late_beat``
+   * - 16
+     - The track count across the bank rows took TopMetal1 at the platform's 2.28 um track pitch
+       and found 365 tracks over the two bank columns. The technology LEF's pitch is 3.28 um
+       (width plus spacing), so only 254 fit; the detailed route showed it as TopMetal1
+       spacing markers that did not fall, and the global route then had 1,175 gcells over.
+     - Serious
+     - TopMetal1 tracks at 3.28 um; the top's TopMetal1 and the banks' Metal5 power made
+       sparser; TopMetal1 over the partitions, between their straps, opened to the top.
+     - ``runs/snowbell_tracks.rst``

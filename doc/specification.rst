@@ -619,7 +619,10 @@ Routing across the bank rows
 
 The banks block Metal1 to Metal4 over their whole area. Traffic between the north strip and
 the two bank channels crosses the rows on TopMetal1 over the banks and on every layer through
-the 140 um gap. The vertical layers give per row:
+the gap between the bank columns, 168.48 um in the implemented floorplan. Beside the pool the
+partitions leave TopMetal1 open between their own supply straps, so the top can also run north
+over a partition next to the pool. The vertical layers give per row, counted at the technology
+LEF's pitches:
 
 .. list-table::
    :header-rows: 1
@@ -628,27 +631,28 @@ the 140 um gap. The vertical layers give per row:
    * - Layer (pitch)
      - Over the two banks
      - Through the gap
-     - Usable (estimate)
+     - Over one partition
    * - Metal2 (0.48 um)
      - blocked
-     - 291
-     - 145 (half, because the repeaters in the gap need it for pin access)
+     - 351
+     - blocked
    * - Metal4 (0.48 um)
      - blocked
-     - 291
-     - 247 (85%)
-   * - TopMetal1 (2.28 um)
-     - 833 / 2.28 = 365, less 16 for power via pads, 349
-     - 61, less 2, 59
-     - 367 (90%)
+     - 351
+     - blocked
+   * - TopMetal1 (3.28 um)
+     - 833 / 3.28 = 254, less about 2 for each of the top's 14 straps there, 226
+     - 51, less 4 for the two straps, 47
+     - 336, less about 3 for each of the partition's 18 straps, about 280
    * - Total
-     - 349
-     - 641
-     - about 760
+     - 226
+     - 749
+     - about 280 on each side
 
-The pitches are those of the technology LEF. Metal3 and Metal5 run east-west and only serve
-jogs. The 33 um margins beside the bank columns hold about 200 more usable tracks, which we
-keep in reserve.
+Metal3 and Metal5 run east-west and only serve jogs. The gap's Metal2 also serves the pin
+access of the cells placed there, so not all of its tracks are free for crossing nets. An
+earlier count took TopMetal1 at the platform's 2.28 um track pitch and found 365 tracks over
+the banks; no two neighbouring tracks of that pitch can both carry a wire.
 
 The signals that cross each row, counted with the common buses:
 
@@ -706,10 +710,10 @@ The signals that cross each row, counted with the common buses:
      - 573
      - 531
      - 0
-   * - Share of the usable tracks
-     - 21%
-     - 75%
-     - 70%
+   * - Share of the pool column's 975 tracks
+     - 16%
+     - 59%
+     - 54%
      -
 
 The pool returns cannot be merged, because both partitions of a pair can get a word in the
@@ -717,9 +721,11 @@ same cycle. The configuration answers can, because the configuration port serves
 at a time, so the answers of each pair are merged before they cross. The egress of groups 0
 and 2 (and of groups 1 and 3) is merged into one lane in channel N, because the two groups
 own alternate cycles. With nothing common or merged, the data buses alone would put about
-610 signals across each of rows 2 and 3. Row 2 is the busiest, at about three quarters of the
-usable tracks, with the margins as reserve. The check is a top-level global route without
-overflow.
+610 signals across each of rows 2 and 3. Row 2 is the busiest. Against the 975 tracks of the
+pool column it stands at about 60%, but the gap's Metal2 and Metal4 also carry the local nets of
+the logic placed there, and the global routes of the records ``snowbell_route`` and
+``snowbell_tracks`` needed the TopMetal1 tracks over the partitions beside the pool as well. The
+check is a top-level global route without overflow.
 
 Clocks
 ------
@@ -790,14 +796,15 @@ Power
    * - Level
      - Grid
    * - ``chan_group``
-     - Metal1 rails on every row, Metal5 straps, and TopMetal1 straps every 60 um that are
-       the block's supply pins
+     - Metal1 rails on every row, Metal5 straps, and TopMetal1 straps 4 um wide, VDD and VSS
+       alternating every 60 um, that are the block's supply pins
    * - ``snowbell``
-     - Metal1 rails in its standard-cell areas. TopMetal1 straps in fixed columns about
-       104 um apart, four over each bank column and one in the gap. Metal5 stripes over the
-       banks, under the TopMetal2 straps, joined to the banks' Metal4 pins and through via
-       stacks in the same TopMetal1 columns to TopMetal2. TopMetal2 straps 6 um wide across
-       the whole die from west to east, VDD and VSS alternating every 20 um.
+     - Metal1 rails in its standard-cell areas. TopMetal1 straps 2.2 um wide, VDD and VSS
+       alternating every 60 um from the middle of the gap, so that one of each stands in the
+       gap and the rest over the banks and channels; they end at the partitions. Metal5
+       stripes 3 um wide over the banks, VDD and VSS alternating every 18 um, joined to the
+       banks' Metal4 pins and to the TopMetal1 straps. TopMetal2 straps 6 um wide across the
+       whole die from west to east, VDD and VSS alternating every 20 um.
 
 The TopMetal2 straps join each partition's TopMetal1 pins where they cross them, and the banks
 through the Metal5 stripes. The banks' ``VDDARRAY`` pins are joined to VDD. The top is fed at
@@ -812,8 +819,8 @@ take 83 mW ungated and about 40 mW with the slot contexts gated, the logic adds 
 and the banks 6 mW for 1.33 accesses a cycle at 36 to 42 pJ each (typical SRAM Liberty). That
 is about 50 mA per rail. A strap fed at both ends with an even load drops IR/8 at its middle.
 With 50 straps per net of 0.0145 ohm/sq x 3,218 um / 6 um = 7.8 ohm each, the TopMetal2 drop
-is 1.0 mA x 7.8 ohm / 8 = 1.0 mV. In a partition a Metal1 rail is tapped every 60 um by the
-TopMetal1 straps, and the drop along it is a few microvolts. So both levels should stay well
+is 1.0 mA x 7.8 ohm / 8 = 1.0 mV. In a partition a Metal1 rail is tapped every 120 um by the
+TopMetal1 straps of its net, and the drop along it is a few tens of microvolts. So both levels should stay well
 inside their shares even at ten times this power, and the grid is sized by the joins and the
 via arrays rather than by the drop. Currents are also far below the technology LEF's DC
 limits.
