@@ -360,9 +360,10 @@ handoff: snowbell-views
 	done
 	ls -l $(HANDOFF)/*
 
-# Metal and active fill, written beside each level's GDS. The partition leaves Metal5 open for
-# the top's wires across it, so the top fills Metal5 there. Sign-off does not read these files yet.
+# Metal and active fill, written beside each level's GDS. The partition leaves Metal5 and
+# TopMetal1 open for the top's wires across it, so the top fills them there. Sign-off does not
+# read these files yet.
 fill:
 	bash tests/fill/run.sh
-	$(PYTHON_EXE) scripts/fill.py $(CHAN_GROUP_RESULTS)/6_final.gds chan_group $(CHAN_GROUP_RESULTS)/6_final_filled.gds --skip Metal5
+	$(PYTHON_EXE) scripts/fill.py $(CHAN_GROUP_RESULTS)/6_final.gds chan_group $(CHAN_GROUP_RESULTS)/6_final_filled.gds --skip Metal5 --skip TopMetal1
 	$(PYTHON_EXE) scripts/fill.py $(SNOWBELL_RESULTS)/6_final.gds snowbell $(SNOWBELL_RESULTS)/6_final_filled.gds

@@ -37,9 +37,11 @@ if {$corner ne "slow"} {
 }
 
 # Abstract
-# Metal1 to Metal4 and TopMetal1 stay obstructed over the whole block, TopMetal1 so that the
-# top's own TopMetal1 straps stop at the block. On Metal5 only the grid's own shapes are
-# obstructed, so the top can route across the block between the straps.
+# Metal1 to Metal4 stay obstructed over the whole block. On Metal5 only the grid's own shapes
+# are obstructed, and TopMetal1 carries only the block's supply straps, which are its pins, so
+# the top can route across the block between them: eastward on Metal5 and northward on
+# TopMetal1. The bank rows leave the top no other northward layer than TopMetal1 over the banks
+# and the gap between the bank columns, so the top needs these tracks beside the pool.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set metal5 {}
@@ -80,6 +82,14 @@ set pattern {    LAYER Metal5 ;\n[^\n]*\n}
 if {![regsub $pattern $text $obstruction text]} {
   error "abstract: the Metal5 obstruction was not found in the written LEF"
 }
+set pattern {    LAYER TopMetal1 ;\n[^\n]*RECT[^\n]*\n}
+set obstructions [string first "  OBS" $text]
+set pins [string range $text 0 [expr {$obstructions - 1}]]
+set rest [string range $text $obstructions end]
+if {![regsub $pattern $rest "" rest]} {
+  error "abstract: the TopMetal1 obstruction was not found in the written LEF"
+}
+set text $pins$rest
 set output [open $results/chan_group.lef w]
 puts -nonewline $output $text
 close $output

@@ -41,14 +41,16 @@ export TAPCELL_TCL = flow/snowbell/rows.tcl
 export FOOTPRINT_TCL = flow/snowbell/pins.tcl
 export NORTH_PIN_PITCH = 8.64
 export PDN_TCL = flow/snowbell/pdn.tcl
+export POST_PDN_TCL = flow/snowbell/pdn_clip.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 # Global routing needs more of the vertical layers than placement's estimate assumes, see the
-# routing hook
-export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.31
+# routing hook. TopMetal1 needs none since its tracks are at the technology pitch (see the
+# track script).
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 # Each incremental route after a repair took over 20 minutes on one thread with the overflow
 # left, so the route stage repairs nothing; timing is repaired after the tree and by ECO on
