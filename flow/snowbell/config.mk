@@ -52,10 +52,12 @@ export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopM
 # track script).
 export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Each incremental route after a repair took over 20 minutes on one thread with the overflow
-# left, so the route stage repairs nothing; timing is repaired after the tree and by ECO on
-# the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The route stage repairs design rules, setup and hold on the global route's parasitics, with an
+# incremental route after each (about 9 minutes in all on route q of runs/snowbell_tracks.rst).
+export SKIP_INCREMENTAL_REPAIR = 0
+# The die's margin and the open ring inside the partitions' outer edges are closed to routing
+# (flow/snowbell/eco.tcl), so that no net runs round the die.
+export MARGIN_KEEPOUT = 1
 # The route stage's antenna repair re-routes its diodes' nets without -allow_congestion and did not
 # end within 15 minutes, so the detailed router's own repair takes the antennas.
 export SKIP_ANTENNA_REPAIR = 1

@@ -69,6 +69,99 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: non-default rule taken off $ndr_nets clock nets"
 
+# The die's margin
+# Between the die edge and the core only the pins' own wires belong. Left open, the 5 um margin
+# round the die was the one northward path outside the pool column that the router saw as free,
+# and it sent the common buses and a clock leaf net round the die through it (up to 9 mm).
+# The margin is closed on every routing layer, except along the pins of each edge, and so is the
+# open ring along each partition's outer edges.
+if {[info exists ::env(MARGIN_KEEPOUT)] && $::env(MARGIN_KEEPOUT)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set clearance [expr {round(10.0 * $dbu)}]
+  # Pin spans along each edge
+  set spans [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      # The edge that the pin touches
+      set distances [dict create \
+        west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+      set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+      if {$edge eq "west" || $edge eq "east"} {
+        set low [$box yMin]; set high [$box yMax]
+      } else {
+        set low [$box xMin]; set high [$box xMax]
+      }
+      if {[dict exists $spans $edge]} {
+        lassign [dict get $spans $edge] old_low old_high
+        set low [expr {min($low, $old_low)}]
+        set high [expr {max($high, $old_high)}]
+      }
+      dict set spans $edge [list $low $high]
+    }
+  }
+  # Each edge's strip, split around its pin span
+  set strips {}
+  foreach {edge x0 y0 x1 y1 along} [list \
+      west [$die xMin] [$die yMin] [$core xMin] [$die yMax] y \
+      east [$core xMax] [$die yMin] [$die xMax] [$die yMax] y \
+      south [$core xMin] [$die yMin] [$core xMax] [$core yMin] x \
+      north [$core xMin] [$core yMax] [$core xMax] [$die yMax] x] {
+    if {![dict exists $spans $edge]} {
+      lappend strips [list $x0 $y0 $x1 $y1]
+      continue
+    }
+    lassign [dict get $spans $edge] low high
+    set low [expr {$low - $clearance}]
+    set high [expr {$high + $clearance}]
+    if {$along eq "y"} {
+      lappend strips [list $x0 $y0 $x1 $low] [list $x0 $high $x1 $y1]
+    } else {
+      lappend strips [list $x0 $y0 $low $y1] [list $high $y0 $x1 $y1]
+    }
+  }
+  # The partitions' abstracts leave a ring about 4.2 um wide inside their outline open, so along
+  # the core's edge the margin goes on inside each partition. Those strips are closed too.
+  set ring [expr {round(6.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "chan_group"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+      lappend strips [list [$box xMin] [$box yMin] [expr {[$box xMin] + $ring}] [$box yMax]]
+    }
+    if {[$box xMax] == [$core xMax]} {
+      lappend strips [list [expr {[$box xMax] - $ring}] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[$box yMin] == [$core yMin]} {
+      lappend strips [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $ring}]]
+    }
+    if {[$box yMax] == [$core yMax]} {
+      lappend strips [list [$box xMin] [expr {[$box yMax] - $ring}] [$box xMax] [$box yMax]]
+    }
+  }
+  set keepouts 0
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach strip $strips {
+      lassign $strip x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr keepouts
+      }
+    }
+  }
+  puts "eco: $keepouts routing keep-outs in the die's margin"
+}
+
 # Incremental routes with the overflow left
 # ORFS passes GLOBAL_ROUTE_ARGS only to the first route, so its later incremental routes
 # would stop on the same few gcells (GRT-0116). They get -allow_congestion too.

@@ -1,0 +1,130 @@
+snowbell: northward tracks past the bank rows
+=============================================
+
+The top's global routes of `snowbell_route <snowbell_route.rst>`_ left bank row 2 short of
+northward tracks (route k: 1,175 gcells over). This record follows the tracks that the bank rows
+leave to the top, one resource at a time, on the RTL of commit 101ebc8 and the partition's views of
+its run e. Every route here is ``make snowbell-grt`` from the floorplan on eight threads, with the
+configuration of route k unless a row says otherwise, and its slack is that of
+``make snowbell-stage-report REPORT_STAGE=5_1_grt`` (clocks propagated, global-route parasitics,
+no repair after the tree).
+
+TopMetal1 tracks (route m)
+--------------------------
+
+Three faults in the project's own grid and track scripts took northward tracks away:
+
+- ``flow/common/tracks.tcl`` laid TopMetal1 tracks on the platform's 2.28 um pitch. The technology
+  LEF gives 3.28 um (width 1.64 plus spacing 1.64), so no two neighbouring tracks could both carry
+  a wire and only every other track was usable: the detailed route of `snowbell_route
+  <snowbell_route.rst>`_ showed it as 730 spacing and 613 short markers on TopMetal1 that did not
+  fall over five iterations. The tracks are now at 3.28 um, and the route hook's TopMetal1
+  adjustment is back to none.
+- The top's TopMetal1 straps were 4 um wide at 60 um per net, so one stood every 30 um, and each
+  one's via stacks to the Metal1 rails closed about ten Metal2 and ten Metal4 tracks along every
+  row beneath it. Five stood in the gap between the bank columns. They feed only the top's own
+  rails and the banks' Metal5 stripes, a few milliamperes, so they are now 2.2 um wide at 120 um
+  per net, placed from the bank positions so that exactly one VDD and one VSS strap stand in the
+  gap (``flow/snowbell/pdn.tcl``)::
+
+    pdn: gap between bank columns 1534.02 to 1702.50 um, TopMetal1 strap offset 21.88 um
+
+- The banks' Metal5 stripes were 3 um wide at 12 um per net and, since VSS! runs the bank's full
+  height, covered every bank: horizontal capacity 0 over the banks in the congestion report. They
+  are now at 36 um per net, which still puts a VDD stripe across the 39 um VDD! band at the pin
+  edge in either orientation (checked on the floorplan: VDD stripes at 1,317.9 um in bank 2, MX,
+  whose band is 1,305.4 to 1,344.2 um, and at 553.98 um in bank 4, R0, band 532.98 to 571.8 um).
+
+Route m then ended at 4 gcells over, one track each, in the gap at the south edge of banks 4 and 5::
+
+  Metal2          346534         98276           28.36%             1 /  1 /  2
+  Metal4          440508         67114           15.24%             0 /  1 /  1
+  TopMetal1        85650         16442           19.20%             0 /  1 /  1
+  Total          1786305        443590           24.83%             1 /  3 /  4
+
+Its slack showed why the count was low: -16.563 ns at the slow corner, on
+``u_registers.answer_data[27]``, through a buffer driving 0.977 pF. The route guides
+(``route.guide``, read by a short script) held 347 nets with a guide in the die's margin, about 100
+of them the top's own nets and not pin nets. ``cfg_wdata[23]``, from a buffer in the central band
+to groups 1 and 3, ran east along the plain channel to the east die edge, down its 5 um margin to
+the south edge and back west, 9.0 mm of guides. The partition's abstract obstructed TopMetal1 over
+the whole block, so beside the pool the only northward tracks outside it were those of the 5 um
+margin around the die, and the router used them once the pool was full. The detailed route was
+started from route m and stopped in its first iteration.
+
+TopMetal1 over the partitions (route n)
+---------------------------------------
+
+The partition carries nothing on TopMetal1 but its supply straps, which are its pins. Its abstract
+(``flow/chan_group/abstract.tcl``) now leaves out the TopMetal1 obstruction, so the top can route
+northward over the block between the straps; the regenerated LEF differs only there and the three
+timing views came out unchanged. pdngen still stops the top's own TopMetal1 straps at the
+partitions (they stand only in the plain channels outside the pool).
+
+Route n: 57 gcells over (TopMetal1 41, Metal2 11, Metal4 5), wirelength 3.90 m (3.84 m in m),
+slack -5.441 ns slow and hold -0.799 ns fast. 368 nets still had guides in the die margin. The
+congestion report at the tenth and twentieth iterations put the overflow over the partitions
+beside the pool: 547 of 611 gcells at iteration 20 had a vertical capacity of 0, two gcell
+columns in every four, where a partition strap (4 um, one every 30 um) and its spacing close the
+TopMetal1 tracks. Over the banks the guides crossing bank row 2 used one TopMetal1 track in every
+gcell column (capacity 2); the gap's Metal2 and Metal4 were full (318 and 350 guides across
+y = 1,250 um between x = 1,500 and 1,700 um). A clock leaf net, ``clknet_leaf_13_clk``, from the
+gap at row 3 to a sink buffer in channel S, went round by the west and south die margins; its
+slew reached 2.035 ns.
+
+The partition's TopMetal1 straps (partition run f, route o)
+-----------------------------------------------------------
+
+Two further probes located the loss over the partitions. With the partition's abstract cut down
+to every other strap (a LEF edited for the probe only) and the top's own straps cut at the
+partitions, the global router's TopMetal1 capacity stayed at 151,214 to the unit, and the gcell
+columns of capacity 0 stood where they had stood: two in every four, just beside the old strap
+positions. What those two runs shared was the partition's Metal5 obstruction, the landing pads of
+the via stacks from the Metal1 rails up to each strap, at the old 30 um spacing. Deleting obstruction
+shapes from the partition's master inside an OpenROAD session left the capacity unchanged too, so
+that probe showed nothing either way.
+
+The partition's straps are its supply pins and feed only its own Metal1 rails; its IR drop was
+0.18% (run chan_group_signoff_third). They now stand 60 um apart, 120 um per net
+(``flow/chan_group/pdn.tcl``), with their via stacks. The partition was taken again from its
+floorplan to its views (run f: detailed route 0 violations; ``make chan_group-stage-report``:
+setup +0.531 ns slow, hold +0.054 ns fast, against +0.215 and +0.062 at sign-off in run e). The
+global router's TopMetal1 capacity rose to 175,927, and route o, on the new views, ended at 13
+gcells over (Metal2 3, Metal4 2, TopMetal1 8), wirelength 3.81 m, slack -1.462 ns slow and hold
+-0.791 ns fast. 162 of the top's own nets still had guides in the die margin, the longest
+``net12630`` at 8.0 mm, and ``clknet_leaf_13_clk`` still went round by the margin (clock network
+slew 2.0 ns).
+
+The die's margin closed (routes p and q)
+----------------------------------------
+
+Between the die edge and the core there is nothing but the pins, so the route hook now closes
+that margin on Metal2 to TopMetal1 except along each edge's pins (``MARGIN_KEEPOUT``,
+``flow/snowbell/eco.tcl``), and the route stage repairs design rules, setup and hold on the global
+route's parasitics (``SKIP_INCREMENTAL_REPAIR = 0``). Both routes start from route o's tree
+database.
+
+Route p closed the margin alone: 114 gcells over before the repair, wirelength 3.60 m. 107 of
+the top's own nets still had guides along the die's edges, for instance ``group_scan_out[14]``
+and the clock leaf net ``clknet_leaf_13_clk``, which now ran 4.2 um inside groups 0 and 3: the
+partition's abstract obstructs Metal1 to Metal4 only from 4.175 um inside its outline, so a ring
+along its outer edges is open. After the repair: setup -0.362 ns slow, hold +0.048 ns fast, clock
+network slew 1.048 ns at a sink buffer of ``clknet_leaf_13_clk``.
+
+Route q also closes a 6 um strip along each partition edge that lies on the core's edge (70
+keep-outs in all)::
+
+  eco: 70 routing keep-outs in the die's margin
+
+It ended at 185 gcells over, wirelength 3.49 m. 295 of the gcells listed in its congestion report
+lie over the partitions with a TopMetal1 capacity of 0 in the global router's model, 7 over the
+bank columns and none in the gap. After the repair, from ``make snowbell-stage-report
+REPORT_STAGE=5_1_grt`` on route q's database: setup -0.007 ns slow, hold -0.106 ns fast (one
+path, ``u_credit.pop_q[14]``), clock pin slew at most 0.126 ns, clock network slew at most
+0.661 ns at the root buffer of a bank's gated output clock.
+
+The remaining overflow sits in gcell columns over the partitions where the router's model gives
+TopMetal1 no capacity although the database holds no TopMetal1 shape there (checked over group 0
+between x = 1,012 and 1,090 um: only the TopMetal2 straps and the vias on the partition's VDD
+strap). The detailed router works on the tracks themselves, so both routes went on to detailed
+routing, side by side, to see which converges.
