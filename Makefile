@@ -23,7 +23,7 @@ CHAN_GROUP_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/chan_group/base
 SNOWBELL_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/snowbell/base
 
 .PHONY: all place chan_group-synth chan_group-place chan_group-abstract chan_group-views snowbell-synth snowbell-place \
-  snowbell-cts snowbell-grt snowbell-route snowbell-final snowbell-stage-report \
+  snowbell-cts snowbell-grt snowbell-route snowbell-eco snowbell-final snowbell-stage-report \
   chan_group-cts chan_group-grt chan_group-route chan_group-final chan_group-stage-report \
   figures placed-report pool-report check-floorplan check-floorplan-selftest ci-flow ci-early ci-physical clean-flow
 
@@ -120,6 +120,22 @@ snowbell-final:
 	grep -q '<read-lef-with-def>false' $(SNOWBELL_LYT)
 	$(SNOWBELL) do-gds-merged
 	cp $(SNOWBELL_RESULTS)/6_1_merged.gds $(SNOWBELL_RESULTS)/6_final.gds
+
+# Timing ECO on the routed top (flow/snowbell/route_eco.tcl): the routed database is kept as
+# 5_route_pre_eco.odb and the repaired one takes its place, before snowbell-final.
+ECO_HOLD_MARGIN ?= 0.02
+ECO_SETUP_MARGIN ?= 0.0
+snowbell-eco:
+	test -f $(SNOWBELL_RESULTS)/5_route_pre_eco.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_pre_eco.odb
+	ECO_INPUT=$(SNOWBELL_RESULTS)/5_route_pre_eco.odb ECO_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \
+	  ECO_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/snowbell/base/5_route_eco_drc.rpt \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	  GLOBAL_ROUTE_ADJUSTMENTS="Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
+	  $(OPENROAD) flow/snowbell/route_eco.tcl > $(SNOWBELL_LOGS)/5_4_route_eco.log 2>&1 \
+	  || (tail -n 20 $(SNOWBELL_LOGS)/5_4_route_eco.log; exit 1)
+	grep "^eco" $(SNOWBELL_LOGS)/5_4_route_eco.log
 
 snowbell-stage-report:
 	for mode in func shift; do \

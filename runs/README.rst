@@ -201,6 +201,72 @@ DRC count is that of the kit's KLayout decks.
      - 
      - 
      - 46.66%
+   * - `chan_group_signoff_fourth`_
+     - chan_group
+     - 101ebc8
+     - sign-off (run f, straps 60 um apart)
+     - 0.122
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 738,363
+     - 69.5%
+   * - `snowbell_tracks`_ (m)
+     - snowbell
+     - 101ebc8
+     - global route, TopMetal1 tracks at 3.28 um
+     - -16.563
+     - -222.941
+     - -0.559
+     - 4
+     - 
+     - 
+     - 46.66%
+   * - `snowbell_tracks`_ (n)
+     - snowbell
+     - 101ebc8
+     - global route, TopMetal1 open over partitions
+     - -5.441
+     - -218.895
+     - -0.799
+     - 57
+     - 
+     - 
+     - 46.66%
+   * - `snowbell_tracks`_ (o)
+     - snowbell
+     - 101ebc8
+     - global route, partition run f views
+     - -1.462
+     - -73.837
+     - -0.791
+     - 13
+     - 
+     - 
+     - 46.66%
+   * - `snowbell_tracks`_ (p)
+     - snowbell
+     - 101ebc8
+     - global route and repair, margin closed
+     - -0.362
+     - -1.954
+     - 0.048
+     - 114
+     - 
+     - 
+     - 46.66%
+   * - `snowbell_tracks`_ (q)
+     - snowbell
+     - 101ebc8
+     - global route and repair, margin and partition ring closed
+     - -0.007
+     - -0.007
+     - -0.106
+     - 185
+     - 
+     - 
+     - 46.66%
 
 .. _synthesis_first: synthesis_first.rst
 .. _abc_buffers: abc_buffers.rst
@@ -212,6 +278,8 @@ DRC count is that of the kit's KLayout decks.
 .. _chan_group_signoff_second: chan_group_signoff_second.rst
 .. _chan_group_signoff_third: chan_group_signoff_third.rst
 .. _snowbell_route: snowbell_route.rst
+.. _chan_group_signoff_fourth: chan_group_signoff_fourth.rst
+.. _snowbell_tracks: snowbell_tracks.rst
 
 ``make`` rebuilds both placed levels, the partition's views and the reports in about
 9 minutes on eight threads (53 s of synthesis, then 8 minutes from the floorplan on). The
@@ -222,6 +290,8 @@ routing in about 15 minutes more, with the configuration of run (b) of `chan_gro
 The records `flow_checks <flow_checks.rst>`_ and `partition_grid <partition_grid.rst>`_ cover
 faults that the flow's own checks found on the way, and how they were fixed.
 `rtl_freeze <rtl_freeze.rst>`_ declares the RTL freeze with the measured areas and outline. Sign-off
-runs with ``--record`` add their figures to ``signoff.csv``. The two later partition rows give
+runs with ``--record`` add their figures to ``signoff.csv``. The partition's sign-off rows give
 sign-off's utilization (cell area after routing over core area), not the floorplan's. The top's
-global-route rows count gcells over capacity.
+global-route rows of ``snowbell_route`` count gcells over capacity; those of ``snowbell_tracks``
+give the router's total overflow, and their slack is that of ``make snowbell-stage-report
+REPORT_STAGE=5_1_grt`` (after the route stage's repair in p and q).

@@ -1,6 +1,9 @@
 # Sign-off of the snowbell top level
 include = ["signoff/snowbell.limits.toml", "signoff/snowbell.sources.toml"]
 design = "design.json"
+# The top holds four partitions, eight banks and 3,235 x 2,022 um of layout, so every tool gets
+# three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/snowbell/base/1_2_yosys.v"

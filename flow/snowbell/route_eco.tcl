@@ -1,0 +1,110 @@
+# Timing ECO on the routed top
+#
+# The last setup and hold misses after detailed routing are repaired on the routed database with
+# extracted parasitics: fillers out, repair_timing, legalisation of the new and resized cells only,
+# the wires of every net whose pins changed destroyed, an incremental global route and a detailed
+# route of those nets, fillers back in.
+#
+# Environment: ECO_INPUT and ECO_OUTPUT (databases), PLATFORM_DIR, KIT_SRAM, BANK_MACRO,
+# PARTITION_VIEWS, FILL_CELLS, GLOBAL_ROUTE_ADJUSTMENTS, ECO_REPORT (the router's DRC report),
+# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ns).
+define_corners slow fast
+read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $::env(KIT_SRAM)/lib/$::env(BANK_MACRO)_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(KIT_SRAM)/lib/$::env(BANK_MACRO)_fast_1p32V_m55C.lib
+read_liberty -corner slow $::env(PARTITION_VIEWS)/chan_group_slow.lib
+read_liberty -corner fast $::env(PARTITION_VIEWS)/chan_group_fast.lib
+read_db $::env(ECO_INPUT)
+
+set_routing_layers -signal Metal2-TopMetal1
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/snowbell/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc extracted {} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(ECO_OUTPUT)].spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc report_worst {label} {
+  foreach corner {slow fast} {
+    set setup [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack]
+    set hold [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+    puts [format "eco %s: %s setup %.3f ns, hold %.3f ns" $label $corner \
+      [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+  }
+}
+
+extracted
+report_worst before
+
+# Cells as they stand, to find what the repair adds, resizes or moves
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets rerouted"
+
+global_route -end_incremental -allow_congestion
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORT)
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extracted
+report_worst after
+write_db $::env(ECO_OUTPUT)
