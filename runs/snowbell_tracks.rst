@@ -127,4 +127,42 @@ The remaining overflow sits in gcell columns over the partitions where the route
 TopMetal1 no capacity although the database holds no TopMetal1 shape there (checked over group 0
 between x = 1,012 and 1,090 um: only the TopMetal2 straps and the vias on the partition's VDD
 strap). The detailed router works on the tracks themselves, so both routes went on to detailed
-routing, side by side, to see which converges.
+routing side by side, on seven and eight threads. After two iterations route p stood at 20,285
+violations (29,502 after the first) and route q had ended its first at 30,144; with no end to
+their iterations set (ORFS's default of 64) neither could be sure to finish in the time left, so
+both were stopped. Route q, without detours and with the better slack, was routed again from its
+global route with ``DETAILED_ROUTE_END_ITERATION = 12`` on fourteen threads.
+
+Detailed route of route q
+-------------------------
+
+Violations after each iteration (fourteen threads, about nine minutes an iteration):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 30,144
+     - 21,111
+     - 19,854
+     - 10,313
+     - 7,935
+     - 6,631
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``, sorted by a short script into
+regions of the floorplan): 4,574 of the 6,631 lie in the gap between the bank columns at rows 2
+and 3, 3,517 of them on Metal2 (4,990 shorts, 1,636 spacing in all); 978 in channel S, 672 in the
+central band, 376 over the bank rows (Metal5), and none over the partitions. So the gcells over
+the partitions that the global router counted without TopMetal1 capacity were routed without a
+marker, while the gap's Metal2, which the route hook lets the global router fill to 80%
+(adjustment 0.2) beside the pin access of the cells placed there, is what the detailed router
+cannot resolve. The next route should give Metal2 a larger adjustment (the kit's own advice is
+0.65 on Metal2) now that the partitions' TopMetal1 takes the northward traffic that no longer fits
+the gap.
