@@ -78,7 +78,8 @@ gcell over a bank; at none it counts three, which the detailed route below showe
 fits. ``FASTROUTE_TCL`` acts only at the floorplan, so the
 route's own adjustments are set in its hook (``flow/snowbell/eco.tcl``).
 
-.. image:: snowbell_congestion.png
+The congestion picture ``snowbell_congestion.png`` showed route g here; it now shows route q of
+`snowbell_tracks <snowbell_tracks.rst>`_.
 
 Route g left 11 gcells one track over, in the gap between the bank columns level with row 2, at
 the inner edges of banks 2 to 5, and at the north-east corner of group 2. The router's layer

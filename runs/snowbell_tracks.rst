@@ -123,6 +123,11 @@ REPORT_STAGE=5_1_grt`` on route q's database: setup -0.007 ns slow, hold -0.106 
 path, ``u_credit.pop_q[14]``), clock pin slew at most 0.126 ns, clock network slew at most
 0.661 ns at the root buffer of a bank's gated output clock.
 
+.. image:: snowbell_congestion.png
+
+The picture (``flow/common/layout_png.py`` on route q's global-route database with its congestion
+report) marks the overflow over the partitions, level with bank rows 2 and 3.
+
 The remaining overflow sits in gcell columns over the partitions where the router's model gives
 TopMetal1 no capacity although the database holds no TopMetal1 shape there (checked over group 0
 between x = 1,012 and 1,090 um: only the TopMetal2 straps and the vias on the partition's VDD
