@@ -141,7 +141,9 @@ global route with ``DETAILED_ROUTE_END_ITERATION = 12`` on fourteen threads.
 Detailed route of route q
 -------------------------
 
-Violations after each iteration (fourteen threads, about nine minutes an iteration):
+Violations after each iteration (fourteen threads, nine minutes an iteration at first and 15
+later; the ninth was at 4,150 after 40% of its work when the run was stopped, since the three
+iterations left would not have ended within the session):
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +155,9 @@ Violations after each iteration (fourteen threads, about nine minutes an iterati
      - 3
      - 4
      - 5
+     - 6
+     - 7
+     - 8
    * - Violations
      - 30,144
      - 21,111
@@ -160,6 +165,9 @@ Violations after each iteration (fourteen threads, about nine minutes an iterati
      - 10,313
      - 7,935
      - 6,631
+     - 5,128
+     - 4,799
+     - 4,208
 
 The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``, sorted by a short script into
 regions of the floorplan): 4,574 of the 6,631 lie in the gap between the bank columns at rows 2

@@ -76,7 +76,7 @@ export CLOCK_SINK_REACH = 150
 export PRE_GLOBAL_ROUTE_TCL = flow/snowbell/eco.tcl
 
 # Detailed route and fill
-# Twelve iterations bound the detailed route's time (at fourteen threads about an hour); the
-# violations left after them are listed in the route's record.
+# Twelve iterations bound the detailed route's time (nine took about two hours on fourteen
+# threads); the violations left after them are listed in the route's record.
 export DETAILED_ROUTE_END_ITERATION = 12
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

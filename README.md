@@ -17,18 +17,21 @@ congestion, with the west pins at the channel mouth, is in `runs/snowbell_conges
 
 The design is **not signed off**. The RTL is frozen at commit 101ebc8 (`runs/rtl_freeze.rst`).
 Both levels have stitched scan chains. The partition is routed, streamed and through a whole,
-recorded sign-off run: every check passes but its own mutant draw, which is pending. The top is
-placed, its clock tree built and globally routed; its detailed route was stopped at 7,236 markers
-(`runs/snowbell_route.rst`), so the top has no GDS, sign-off run, flat timing or hand-off views
-yet. Figures name their run; `runs/README.rst` has the table of runs.
+recorded sign-off run (`runs/chan_group_signoff_fourth.rst`): every check passes but its own
+mutant draw, which is pending. The top is placed, its clock tree built, globally routed with 185
+of overflow (303 of its 310 congested gcells over the partitions, see below) and detailed-routed for nine of twelve
+iterations, which left 4,208 violations, mostly Metal2 in the gap between the bank columns, when
+the run was stopped (`runs/snowbell_tracks.rst`). So the top has no GDS, sign-off run, flat timing
+or hand-off views yet. Figures name their run;
+`runs/README.rst` has the table of runs.
 
 | Target | Measured | Run | State |
 |---|---|---|---|
 | 12 samples every 8 cycles | `bench_tx_samples_per_8_cycles` = 12 (every sample equal to the model's) | `signoff run --only lock,design,bench`, both levels | met |
 | Bench on the RTL | 12 of 12 runs pass, 6.7 s (top) and 8.4 s (partition) of simulation | same | met |
-| Coverage 90% of lines and branches | passes at both levels (CI) | `signoff run --only coverage`, `chan_group_signoff_third` | met |
-| Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition's own draw: 24 of 30, 18 of 20 | CI, `chan_group_signoff_third` | met at the top; partition pending (six survivors out of reach from the top) |
-| Partition sign-off | 26 checks pass: setup +0.215 ns (slow), hold +0.062 ns (fast), both modes, DRC, LVS, antenna, IR 0.18%, equivalence, gatesim, crossings, clocks (pin slew 58.4 ps), 34.0 mW | `chan_group_signoff_third` | open on mutants alone |
+| Coverage 90% of lines and branches | passes at both levels (CI) | `signoff run --only coverage`, `chan_group_signoff_fourth` | met |
+| Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition's own draw: 24 of 30, 18 of 20 | CI, `chan_group_signoff_fourth` | met at the top; partition pending (six survivors out of reach from the top) |
+| Partition sign-off | 26 checks pass: setup +0.122 ns (slow), hold +0.058 ns (fast), both modes, DRC, LVS, antenna, IR, equivalence, gatesim, crossings, clocks, 33.8 mW | `chan_group_signoff_fourth` | open on mutants alone |
 | Scan | 8 chains of 650/651 in the partition; 8 top chains of 3,034 to 3,039 flops through all four partitions with 32 lockup latches, and chain 8 of 90 pclk flops; every chain shifts | `scripts/scan_shift.py` | met on the partition's final and the top's placed netlist |
 | Four-state reset | no control output unknown after reset at either level (577,416 checks) | `scripts/fourstate.sh` (CI) | met |
 | Current density | partition: worst element 33.8% of the LEF's DC limit (Metal1 in cell pins) | `scripts/check_current_density.py` on `chan_group_signoff_third` | partition met; top not run |
@@ -37,7 +40,7 @@ yet. Figures name their run; `runs/README.rst` has the table of runs.
 | Top utilization 52% at 1.6:1 | 46.66% at 1.600 (3235.68 x 2022.30 um) | `snowbell_route` | **missed**, pending (see below) |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, frozen north pin order, west pins at the channel mouth | checked | `scripts/check_floorplan.py` | met |
-| Top routing | global route with TopMetal1's true capacity: 1,175 gcells over (bank row 2); detailed route from route g stopped at 7,236 markers | `snowbell_route` | **open** |
+| Top routing | global route 185 overflow, 303 of 310 congested gcells over the partitions, where the router's model gives TopMetal1 no capacity in some gcell columns; detailed route 4,208 violations after 9 iterations, then stopped | `snowbell_tracks` (q) | **open** |
 | Top crossings and structure | 8 of 8 crossings listed and proved, latches and unread APB inputs listed | `signoff run --only structure,crossings` on the top's tree-stage netlist | met there; not run on a final netlist |
 | Top equivalence | 32 of 1,748 partition inputs (the scan inputs) differ from the RTL's direct chaining | `signoff run --only equiv` on the tree-stage netlist | pending (tool: see below) |
 | Flat timing across both levels, IR of the top | scripts ready (`scripts/flat_timing.sh`, `signoff/snowbell.sources.toml`) | | not run: need the top's final layout |
@@ -50,14 +53,17 @@ yet. Figures name their run; `runs/README.rst` has the table of runs.
   48.22%; the plain channels then grew to 34.02 um to take the west pins, for 46.66%.
   `runs/top_utilization.rst` and `runs/rtl_freeze.rst` derive the limit (47.6% at best). It
   stands in `signoff/pending`.
-- **Top routing capacity.** Only TopMetal1 runs north over a bank, and about 600 nets cross each
-  of bank rows 2 and 3. After six global routes 11 gcells stayed one track over, in the gap
-  between the bank columns, and the detailed route was started with `-allow_congestion`, against
-  the rule of a clean global route. It stopped at 7,236 markers: TopMetal1's track pitch (2.28 um)
-  is below its width plus spacing (3.28 um), so the route had counted a third TopMetal1 track per
-  gcell over the banks that does not fit; with the true capacity the same route has 1,175 gcells
-  over, nearly all in bank row 2. Keeping cells out of the gap between the bank columns made it
-  worse (6,875). Next: fewer nets across the bank rows, or a wider gap and so a larger die.
+- **Top routing.** About 600 nets cross each of bank rows 2 and 3, and over a bank only
+  TopMetal1 runs north. `runs/snowbell_tracks.rst` found three faults of our own scripts that took
+  tracks away (TopMetal1 tracks on a 2.28 um pitch where the LEF's is 3.28 um, dense top TopMetal1
+  straps with via stacks in the gap, bank Metal5 stripes over every bank), opened TopMetal1 over
+  the partitions between their straps (now 60 um apart), and closed the die's margin, round which
+  the router had sent about 100 nets. The global route still ends with 185 of overflow, nearly
+  all over the partitions in gcell columns where the router's model gives TopMetal1 no capacity
+  although the database holds no TopMetal1 shape there; its cause was not found. The detailed
+  route left 4,208 violations after nine iterations (stopped), 3,517 of 6,631 on Metal2 in the
+  gap between the bank columns after the fifth, where the route hook lets the global router fill
+  Metal2 to 80%; the next route gives Metal2 more room (see the record).
 - **Top equivalence (tool).** `[[inserted]]` can name only the top's ports, so the partitions'
   scan inputs, which the stitching connects to lockup latches and a top segment laid out after
   synthesis, are compared against the RTL's direct chaining. It stands in `signoff/pending` with a
@@ -80,9 +86,10 @@ yet. Figures name their run; `runs/README.rst` has the table of runs.
 - **Metal fill.** `make fill` writes filled copies of each level's GDS (`scripts/fill.py`; on the
   partition every density rule that fill can reach passes, checked with the kit's deck by hand),
   but sign-off still reads the unfilled GDS and runs without the density rules.
-- **Route stage at the top.** The route stage repairs nothing (its incremental routes ran over 20
-  minutes each with the overflow left), so the top's timing stands as repaired after the tree
-  until an ECO on the routed database.
+- **Route stage at the top.** The route stage now repairs design rules, setup and hold on the
+  global route's parasitics (route q: setup -0.007 ns, hold -0.106 ns at `u_credit.pop_q[14]`).
+  `make snowbell-eco` (`flow/snowbell/route_eco.tcl`) repairs on the routed database with extracted
+  parasitics and reroutes only the touched nets; it was written but not yet run.
 
 ## Layout of the repository
 
