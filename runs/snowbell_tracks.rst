@@ -179,3 +179,42 @@ marker, while the gap's Metal2, which the route hook lets the global router fill
 cannot resolve. The next route should give Metal2 a larger adjustment (the kit's own advice is
 0.65 on Metal2) now that the partitions' TopMetal1 takes the northward traffic that no longer fits
 the gap.
+
+More room on Metal2 (routes r and s)
+------------------------------------
+
+Two global routes from route q's tree database, without the stage's repair, tried the obvious
+next step of giving Metal2 more room in the route hook's adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Adjustments (Metal2, Metal3, Metal4, Metal5, TopMetal1)
+     - Total overflow
+     - Over the partitions, TopMetal1 capacity 0 (gcells, last report)
+     - Bank columns and gap (gcells)
+   * - q
+     - 0.2, 0.3, 0.0, 0.05, 0.0
+     - 185
+     - 295
+     - 7
+   * - r
+     - 0.5, 0.3, 0.0, 0.05, 0.0
+     - 1,415 (TopMetal1 958, Metal4 344, Metal2 41)
+     - 953 (iteration 20)
+     - 616 (iteration 20)
+   * - s
+     - 0.65, 0.5, 0.15, 0.15, 0.0 (the kit's advice)
+     - 7,239 (TopMetal1 4,077, Metal4 2,152)
+     - 1,411 (iteration 20)
+     - 3,963 (iteration 20)
+
+With less of Metal2 the crossing nets move on to the bank columns' TopMetal1 and the gap's Metal4,
+which overflow, and on to the gcells over the partitions that the global router's model leaves
+without TopMetal1 capacity. The detailed route of route q routed those gcells without a marker, so
+the router's model over the partitions, not the tracks there, is what holds the global route back.
+What to do next: find why those gcell columns get no TopMetal1 capacity (the probes above ruled out
+the partition's straps and pins and the top's straps; the Metal5 pads of the partition's via stacks
+and the router's treatment of a macro's obstructions are what is left), or route the top with a
+global router whose capacity there follows the tracks, and only then give Metal2 more room.

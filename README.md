@@ -63,7 +63,9 @@ or hand-off views yet. Figures name their run;
   although the database holds no TopMetal1 shape there; its cause was not found. The detailed
   route left 4,208 violations after nine iterations (stopped), 3,517 of 6,631 on Metal2 in the
   gap between the bank columns after the fifth, where the route hook lets the global router fill
-  Metal2 to 80%; the next route gives Metal2 more room (see the record).
+  Metal2 to 80%. Giving Metal2 more room at global route alone made the overflow worse (1,415 at
+  0.5, 7,239 at 0.65, routes r and s), because the router's model over the partitions is what
+  holds it back; that model comes first in the next work (see the record).
 - **Top equivalence (tool).** `[[inserted]]` can name only the top's ports, so the partitions'
   scan inputs, which the stitching connects to lockup latches and a top segment laid out after
   synthesis, are compared against the RTL's direct chaining. It stands in `signoff/pending` with a
