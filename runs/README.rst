@@ -301,7 +301,20 @@ DRC count is that of the kit's KLayout decks.
      - 
      - 
 
+   * - `chan_group_signoff_filled`_
+     - chan_group
+     - 101ebc8
+     - sign-off on the filled GDS (run f)
+     - 0.122
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 738,363
+     - 69.5%
+
 .. _chan_group_fill: chan_group_fill.rst
+.. _chan_group_signoff_filled: chan_group_signoff_filled.rst
 .. _synthesis_first: synthesis_first.rst
 .. _abc_buffers: abc_buffers.rst
 .. _top_utilization: top_utilization.rst
