@@ -25,7 +25,7 @@ CHAN_GROUP_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/chan_group/base
 SNOWBELL_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/snowbell/base
 
 .PHONY: all place chan_group-synth chan_group-place chan_group-abstract chan_group-views snowbell-synth snowbell-place \
-  snowbell-cts snowbell-grt snowbell-route snowbell-eco snowbell-final snowbell-stage-report \
+  snowbell-cts snowbell-grt snowbell-route snowbell-drc-repair snowbell-eco snowbell-final snowbell-stage-report \
   chan_group-cts chan_group-grt chan_group-route chan_group-final chan_group-stage-report \
   figures placed-report pool-report check-floorplan check-floorplan-selftest ci-flow ci-early ci-physical clean-flow
 
@@ -125,6 +125,21 @@ snowbell-final:
 	grep -q '<read-lef-with-def>false' $(SNOWBELL_LYT)
 	$(SNOWBELL) do-gds-merged
 	cp $(SNOWBELL_RESULTS)/6_1_merged.gds $(SNOWBELL_RESULTS)/6_final.gds
+
+# Detailed-route repair of the routed top (flow/snowbell/drc_repair.tcl): goes on from the route
+# stage's database before fillers, and writes 5_route.odb again; the route stage's own is kept
+# as 5_route_bounded.odb.
+REPAIR_ITERATIONS ?= 20
+snowbell-drc-repair:
+	test -f $(SNOWBELL_RESULTS)/5_route_bounded.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_bounded.odb
+	REPAIR_INPUT=$(SNOWBELL_RESULTS)/5_2_route.odb REPAIR_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \
+	  REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) \
+	  REPAIR_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/snowbell/base/5_route_repair_drc.rpt \
+	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
+	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/snowbell/drc_repair.tcl \
+	  > $(SNOWBELL_LOGS)/5_5_drc_repair.log 2>&1 || (tail -n 20 $(SNOWBELL_LOGS)/5_5_drc_repair.log; exit 1)
+	grep -E "^repair|Number of violations" $(SNOWBELL_LOGS)/5_5_drc_repair.log
 
 # Timing ECO on the routed top (flow/snowbell/route_eco.tcl): the routed database is kept as
 # 5_route_pre_eco.odb and the repaired one takes its place, before snowbell-final.

@@ -288,7 +288,58 @@ with the tree. The tree's branches from its root in the central band to the bank
 north strip run through those gaps, so a likely cause is that the tree lost its buffer sites there;
 the tree of placement u was not read to confirm it.
 
+A third placement (v) let cells into the gap rows 2 and 3 at a lower density instead of closing
+them: the floorplan gives each gap a partial placement blockage (``GAP_MAX_DENSITY`` = 20, with
+``GAP_KEEPOUT_ROWS`` = 2 3), and the global route counts the cells' pin access as in route t2.
+A short global placement of route q's placed-pins database with that blockage on four threads
+(no timing or routability mode) left 3,362 um2 of cells in gap row 2 and 3,435 um2 in row 3,
+10.4% and 10.7% of their area, against 38.5% and 50.0% in route q's global placement. In the
+flow, after resizing and detailed placement, the gaps held no cell at all (0 um2, the same
+odb script on ``3_5_place_dp.odb``): the detailed placer treats the blockage as a hard one, so
+placement v came out as placement u. Its tree stage ended with setup at -2.10 ns
+(``u_group1/scan_in[3]`` at -1.51 ns after the setup repair) and hold at -1.88 ns
+(``u_pool.g_landing[1].landing_count[2]``, scan data), with 3,599 sink buffers in front of
+clock pins over 150 um from their tree buffer against route q's 2,097. Its global route ended
+its 30 iterations with 15,749 gcells over (Metal4 5,214, Metal5 2,378, TopMetal1 7,860) and a
+wire length of 6.07 m against route q's 185 and 3.49 m, and was stopped in the repair that
+follows it. So the cells that the placer puts in the gap sit where their nets are shortest:
+moved out, they lengthen the crossing nets and crowd the channels and the central band, which
+are full too.
+
 So the crossing demand of rows 2 and 3 (about 840 nets against the 573 signals that the
 specification counts) is at the pool column's capacity, and the logic that the placer puts in and
 beside the gap is part of it. The detailed route of route q was started again with the stage's
 bound (below).
+
+The bounded detailed route of route q
+-------------------------------------
+
+Thirteen iterations did not end within four hours, so the route stage now stops the detailed
+router after seven (``DETAILED_ROUTE_END_ITERATION = 6``, iterations 0 to 6) and leaves the
+antenna repair after it, which would run the detailed router again after each diode insertion,
+to the repair stage (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``, ``make snowbell-drc-repair``). Route q
+was routed a third time from its global route on fourteen threads with those settings::
+
+  make -f $FLOW_HOME/Makefile ... NUM_CORES=14 FLOW_VARIANT=q do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+It repeated the first seven iterations of the earlier runs to the marker (30,144, 21,111,
+19,854, 10,313, 7,935, 6,631, 5,128) and ended after 77 minutes, beside the partition's sign-off
+run and placement v. The router's report (``5_route_drc.rpt``, sorted by the short script)::
+
+  5128 markers: 3845 shorts, 1282 metal spacing, 1 minimum area
+  2072 gap row 3 (1575 on Metal2)     1339 gap row 2 (975 on Metal2)
+   814 channel S                        562 central band
+   215 over bank row 2 (Metal5)          96 over bank row 3
+    25 channel N                          5 die margin
+
+``check_antennas`` after the route: 308 nets and 319 pins over an antenna ratio. The database was
+copied into the flow's base folder and taken through ``make snowbell-final`` (extraction, GDS
+with the partitions' filled GDS merged, 1.5 minutes) and ``make snowbell-fill`` (3.4 minutes):
+
+  fill: snowbell, 3235.68 x 2022.30 um, 12 blocks, read in 4 s
+  Metal2     drawn  33.21%  fill  11.42%  total  44.63%  (ok)
+  TopMetal1  drawn   8.96%  fill  31.99%  total  40.95%  (ok)
+  TopMetal2  drawn  29.67%  fill  16.09%  total  45.76%  (ok)
+
+This is the layout of the top's first sign-off run (`snowbell_signoff_first
+<snowbell_signoff_first.rst>`_), which counts what it leaves open.

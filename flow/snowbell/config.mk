@@ -77,7 +77,12 @@ export CLOCK_SINK_REACH = 150
 export PRE_GLOBAL_ROUTE_TCL = flow/snowbell/eco.tcl
 
 # Detailed route and fill
-# Twelve iterations bound the detailed route's time (nine took about two hours on fourteen
-# threads); the violations left after them are listed in the route's record.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Seven iterations (0 to 6) bound the detailed route's time to about an hour and a half on
+# fourteen threads; the violations left after them are listed in the route's record, and the
+# route's repair stage (make snowbell-drc-repair) goes on from the routed database. Thirteen
+# iterations did not end within four hours (runs/snowbell_tracks.rst).
+export DETAILED_ROUTE_END_ITERATION = 6
+# The post-route antenna repair runs the detailed route again after each diode insertion; with
+# violations left that is up to five more routes of unbounded time, so it runs in the repair stage.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

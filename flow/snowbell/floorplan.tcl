@@ -122,15 +122,22 @@ foreach {left right} [list $pool_left [expr {$pool_left + $strip}] [expr {$pool_
 # Between the bank columns at bank rows 2 and 3 (banks 2 and 3, banks 4 and 5) every net between
 # the central band and a bank channel crosses on Metal2, Metal4 and TopMetal1 (specification,
 # routing across the bank rows). Cells placed there take Metal2 for their pin access beside
-# about 700 crossing nets; GAP_KEEPOUT_ROWS lists the rows whose gap stays free of cells.
+# about 700 crossing nets; GAP_KEEPOUT_ROWS lists the rows whose gap stays free of cells, or, with
+# GAP_MAX_DENSITY (percent), whose gap the global placer fills to at most that density (a partial
+# placement blockage).
 if {[info exists ::env(GAP_KEEPOUT_ROWS)]} {
   foreach gap_row $::env(GAP_KEEPOUT_ROWS) {
     set west_box [[dict get $banks [expr {2 * ($gap_row - 1)}]] getBBox]
     set east_box [[dict get $banks [expr {2 * ($gap_row - 1) + 1}]] getBBox]
-    odb::dbBlockage_create $block \
+    set gap_blockage [odb::dbBlockage_create $block \
       [expr {[$west_box xMax] + round($halo_x * $dbu)}] [expr {[$west_box yMin] - round($halo_y * $dbu)}] \
-      [expr {[$east_box xMin] - round($halo_x * $dbu)}] [expr {[$west_box yMax] + round($halo_y * $dbu)}]
-    puts "floorplan: gap of bank row $gap_row kept free of cells"
+      [expr {[$east_box xMin] - round($halo_x * $dbu)}] [expr {[$west_box yMax] + round($halo_y * $dbu)}]]
+    if {[info exists ::env(GAP_MAX_DENSITY)]} {
+      $gap_blockage setMaxDensity $::env(GAP_MAX_DENSITY)
+      puts "floorplan: gap of bank row $gap_row filled to at most $::env(GAP_MAX_DENSITY)%"
+    } else {
+      puts "floorplan: gap of bank row $gap_row kept free of cells"
+    }
   }
 }
 
