@@ -181,6 +181,18 @@ def near(table, x, y):
     return [item for item in table.get((math.floor(x / BIN), math.floor(y / BIN)), []) if inside(item[0], x, y)]
 
 
+def overlapping(table, x0, y0, x1, y1):
+    left, right, low, high = min(x0, x1), max(x0, x1), min(y0, y1), max(y0, y1)
+    found = []
+    for column in range(math.floor(left / BIN), math.floor(right / BIN) + 1):
+        for row in range(math.floor(low / BIN), math.floor(high / BIN) + 1):
+            for item in table.get((column, row), []):
+                box = item[0]
+                if box[0] - TOLERANCE <= right and left <= box[2] + TOLERANCE and box[1] - TOLERANCE <= high and low <= box[3] + TOLERANCE and item not in found:
+                    found.append(item)
+    return found
+
+
 def inside(box, x, y):
     return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
 
@@ -242,6 +254,12 @@ def main():
                 first, last = sorted((order.index(bottom), order.index(top)))
                 for cut in [layer for layer in order[first + 1 : last] if kinds[layer] == "CUT"]:
                     found = near(bins.get(cut, {}), x0, y0) + near(bins.get(cut, {}), x1, y1)
+                    if not found:
+                        # The analysis may place both nodes of a via element just off the via's cut
+                        # array (at the top, the TopMetal1 node at the strap's grid point and the
+                        # TopMetal2 node at its own); then the via is the one that the element's span
+                        # overlaps.
+                        found = overlapping(bins.get(cut, {}), x0, y0, x1, y1)
                     if not found:
                         fail(f"{path}:{number}: no {cut} via of {net} at ({x0}, {y0}) or ({x1}, {y1})")
                     # Of two vias equally near, the one with fewer cuts is taken to stay on the safe side.

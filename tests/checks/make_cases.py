@@ -81,6 +81,10 @@ cases = {
     "bad_via": {**rows, "via": rows["via"].replace("2.000e-03", "6.000e-03")},
     "bad_line": {**rows, "extra": "Metal5,20.0000,50.0000,Metal5\n"},
     "no_via": {**rows, "extra": "Metal5,20.0000,50.0000,TopMetal1,20.0000,50.0000,1.000e-06\n"},
+    # both nodes just off the via at (80, 50), the element spanning it: the via is found
+    "off_via": {**rows, "extra": "Metal5,77.0000,47.0000,TopMetal1,83.0000,53.0000,1.000e-06\n"},
+    # both nodes off any via and the span over none
+    "off_via_far": {**rows, "extra": "Metal5,84.0000,46.0000,TopMetal1,86.0000,48.0000,1.000e-06\n"},
     "header_only": {},
 }
 for name, case in cases.items():

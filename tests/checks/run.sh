@@ -51,6 +51,8 @@ expect FAIL density_stripe_over "1 of 6 elements over the LEF DC limit, worst 25
 expect FAIL density_via_over "1 of 6 elements over the LEF DC limit, worst 107.14% on TopVia1" $DENSITY "$CASES/grid.def" "$CASES/ir_bad_via"
 expect FAIL density_unreadable_line "cannot read" $DENSITY "$CASES/grid.def" "$CASES/ir_bad_line"
 expect FAIL density_via_not_found "no TopVia1 via of VDD" $DENSITY "$CASES/grid.def" "$CASES/ir_no_via"
+expect PASS density_via_between_nodes "0 of 7 elements over the LEF DC limit" $DENSITY "$CASES/grid.def" "$CASES/ir_off_via"
+expect FAIL density_via_far_from_nodes "no TopVia1 via of VDD at (84.0, 46.0)" $DENSITY "$CASES/grid.def" "$CASES/ir_off_via_far"
 expect FAIL density_header_only "is empty" $DENSITY "$CASES/grid.def" "$CASES/ir_header_only"
 expect FAIL density_no_csv "no NET.current.csv" $DENSITY "$CASES/grid.def" "$CASES"
 expect FAIL density_missing_def "is missing" $DENSITY "$CASES/none.def" "$CASES/ir_good"
