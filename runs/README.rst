@@ -289,6 +289,39 @@ DRC count is that of the kit's KLayout decks.
      - 
      - 
      - 46.66%
+   * - `snowbell_tracks`_ (v)
+     - snowbell
+     - 101ebc8
+     - global route, gap rows at most 20% full (empty after detailed placement)
+     - -2.10 (tree)
+     - 
+     - -1.88 (tree)
+     - 15,749
+     - 
+     - 
+     - 46.66%
+   * - `snowbell_tracks`_ (q)
+     - snowbell
+     - 101ebc8
+     - detailed route bounded to 7 iterations
+     - 
+     - 
+     - 
+     - 185
+     - 5,128 (router)
+     - 
+     - 46.66%
+   * - `snowbell_signoff_first`_
+     - snowbell
+     - 101ebc8
+     - sign-off of the bounded route (run q)
+     - -1.370
+     - 
+     - -0.086
+     - 185
+     - 769 (kit's deck)
+     - 509,476 (top's own cells)
+     - 46.66%
    * - `chan_group_fill`_
      - chan_group
      - 101ebc8
@@ -314,6 +347,7 @@ DRC count is that of the kit's KLayout decks.
      - 69.5%
 
 .. _chan_group_fill: chan_group_fill.rst
+.. _snowbell_signoff_first: snowbell_signoff_first.rst
 .. _chan_group_signoff_filled: chan_group_signoff_filled.rst
 .. _synthesis_first: synthesis_first.rst
 .. _abc_buffers: abc_buffers.rst

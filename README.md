@@ -13,21 +13,25 @@ The top as placed in run `top_utilization` (RTL of commit 62eaf6e): four partiti
 eight banks in rows facing channels N and S, top logic coloured by unit. The top's global-route
 congestion, with the west pins at the channel mouth, is in `runs/snowbell_congestion.png`.
 The partition's routed layout of run f (`runs/chan_group_signoff_fourth.rst`), routing layers
-only, drawn by `make routed-figures` from its final GDS, is `runs/chan_group_routed.png`.
+only, drawn by `make routed-figures` from its final GDS, is `runs/chan_group_routed.png`; the
+top's, from the final GDS of its first sign-off run (`runs/snowbell_signoff_first.rst`) with the
+detailed router's markers, is below.
+
+![snowbell routed](runs/snowbell_routed.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 101ebc8 (`runs/rtl_freeze.rst`).
 Both levels have stitched scan chains. The partition is routed, streamed, filled and through a
-whole, recorded sign-off run (`runs/chan_group_signoff_fourth.rst`): every check passes but its
-own mutant draw, which is pending; its drc and lvs pass on its filled GDS too
-(`runs/chan_group_fill.rst`). The top is placed, its clock tree built, globally routed with 185 of
-overflow and detailed-routed: 1,889 violations after twelve of the thirteen iterations that the
-configuration allows, mostly Metal2 in the gap between the bank columns at row 3; the last
-iteration stood at 1,864 after 70% of its work and was stopped, so no routed database was written
-(`runs/snowbell_tracks.rst`). So the top has no
-GDS, sign-off run, flat timing or hand-off views yet. Figures name their run; `runs/README.rst`
-has the table of runs.
+whole sign-off run on its filled GDS (`runs/chan_group_signoff_filled.rst`): every check passes
+but its own mutant draw, which is pending. The top went through placement, its clock tree, global
+routing (185 of overflow) and a detailed route bounded to seven iterations, which left 5,128
+markers, nearly all in the gap between the bank columns at rows 2 and 3 and in channel S
+(`runs/snowbell_tracks.rst`); its final stage, fill, hand-off views and a whole sign-off run
+followed (`runs/snowbell_signoff_first.rst`). That run fails on routing, drc, lvs, antenna,
+slack, electrical, clocks and gatesim, and is open on equivalence and levels; each stands in
+`signoff/pending` with its figure. Figures name their run; `runs/README.rst` has the table of
+runs.
 
 | Target | Measured | Run | State |
 |---|---|---|---|
@@ -35,19 +39,19 @@ has the table of runs.
 | Bench on the RTL | 12 of 12 runs pass, 6.7 s (top) and 8.4 s (partition) of simulation | same | met |
 | Coverage 90% of lines and branches | passes at both levels (CI) | `signoff run --only coverage`, `chan_group_signoff_fourth` | met |
 | Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition's own draw: 24 of 30, 18 of 20 | CI, `chan_group_signoff_fourth` | met at the top; partition pending (six survivors out of reach from the top) |
-| Partition sign-off | 26 checks pass: setup +0.122 ns (slow), hold +0.058 ns (fast), both modes, DRC, LVS, antenna, IR, equivalence, gatesim, crossings, clocks, 33.8 mW | `chan_group_signoff_fourth` | open on mutants alone |
-| Scan | 8 chains of 650/651 in the partition; 8 top chains of 3,034 to 3,039 flops through all four partitions with 32 lockup latches, and chain 8 of 90 pclk flops; every chain shifts | `scripts/scan_shift.py` | met on the partition's final and the top's placed netlist |
+| Partition sign-off | 27 checks pass on the filled GDS: setup +0.122 ns (slow), hold +0.058 ns (fast), both modes, DRC, LVS, antenna, IR, equivalence, gatesim, crossings, clocks, record, 33.8 mW | `chan_group_signoff_filled` | open on mutants |
+| Scan | 8 chains of 650/651 in the partition; 8 top chains of 3,034 to 3,039 flops through all four partitions with 32 lockup latches, and chain 8 of 90 pclk flops; every chain shifts on both final netlists | `scripts/scan_shift.py`, `snowbell_signoff_first` | met |
 | Four-state reset | no control output unknown after reset at either level (577,416 checks) | `scripts/fourstate.sh` (CI) | met |
-| Current density | partition: worst element 33.8% of the LEF's DC limit (Metal1 in cell pins) | `scripts/check_current_density.py` on `chan_group_signoff_third` | partition met; top not run |
-| TopMetal2 spacing (TM2.bR) | top's straps 14 um apart, no violation, on the placed DEF | `scripts/check_tm2_spacing.py` | met on the placed top; not run on a GDS |
+| Current density | partition: worst element 55.2% of the LEF's DC limit; top: 3 of 417,455 elements over, worst 119.2% on Metal1 in a cell's VSS pin, width taken on the safe side | `scripts/check_current_density.py` on `snowbell_signoff_first` | partition met; top **missed**, pending |
+| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines at least 14 um apart | `scripts/check_tm2_spacing.py` on `snowbell_signoff_first` | met |
 | Partition utilization 58% | 57.98% (1103.52 x 986.58 um) | `rtl_freeze` | met |
 | Top utilization 52% at 1.6:1 | 46.66% at 1.600 (3235.68 x 2022.30 um) | `snowbell_route` | **missed**, pending (see below) |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, frozen north pin order, west pins at the channel mouth | checked | `scripts/check_floorplan.py` | met |
-| Top routing | global route 185 overflow, 303 of 310 congested gcells over the partitions; detailed route 1,889 violations after 12 of 13 iterations, the 13th stopped at 1,864 (2,313 after 11: 1,583 in the bank-column gap, 1,255 of them at row 3) | `snowbell_tracks` (q) | **open** |
-| Top crossings and structure | 8 of 8 crossings listed and proved, latches and unread APB inputs listed | `signoff run --only structure,crossings` on the top's tree-stage netlist | met there; not run on a final netlist |
-| Top equivalence | 32 of 1,748 partition inputs (the scan inputs) differ from the RTL's direct chaining | `signoff run --only equiv` on the tree-stage netlist | pending (tool: see below) |
-| Flat timing across both levels, IR of the top | scripts ready (`scripts/flat_timing.sh`, `signoff/snowbell.sources.toml`) | | not run: need the top's final layout |
+| Top routing | global route 185 overflow; detailed route bounded to 7 iterations, 5,128 markers left (3,411 in the gap at rows 2 and 3, 814 in channel S); sign-off: 1,541 shorts, drc 769 items, lvs 116 shorts, 308 antenna nets | `snowbell_tracks`, `snowbell_signoff_first` | **missed**, pending |
+| Top sign-off | passes lock, design, bench, coverage, mutants, size, structure, crossings (8 of 8), placement, macros, grid, power (180.8 mW), IR (1.26%), parasitics, corners, sdc, constrained, exceptions, goals; setup -1.370 ns, hold -0.086 ns (slow), 146 slew pins, one port register 0.66 ns off the clock mean, gatesim from random starts fails | `snowbell_signoff_first` | **missed**, pending |
+| Top equivalence | 32 of 1,748 partition inputs (the scan inputs) differ from the RTL's direct chaining, in equiv and rtl | `snowbell_signoff_first` | pending (tool: see below) |
+| Flat timing across both levels | setup -1.369 ns, hold -0.086 ns at slow; pool stage 1-2 misses for six partition-bank pairs (worst -0.975 ns); partition port budgets met in all four copies | `scripts/flat_timing.sh` on `snowbell_signoff_first` | **missed**, pending |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
 ### Open items
@@ -66,14 +70,28 @@ has the table of runs.
   sent about 100 nets. The global route ends with 185 of overflow, nearly all over the partitions,
   and the detailed route was started with it (against the rule of starting only without overflow):
   it came down to 1,889 violations after twelve iterations, most of them Metal2 in the gap at row 3,
-  whose cells cover 51% of it (39% at row 2, whose markers fell much further). Counting those
-  cells' pin access in the global route (a region adjustment of the gap) raised its overflow to
-  4,986 or more, and a placement with the gap closed to cells lost 2.3 ns of setup slack at the
-  tree stage: rows 2 and 3 are at the pool column's capacity. What is left is fewer nets across
-  the rows (the placer puts bank-port and return logic in and beside the gap; the flat top netlist
-  gives it no unit names to guide it by) or more room, which at 1.6:1 only a taller die gives.
-  Why the global router's model has no TopMetal1 capacity in some gcell columns over the
-  partitions was not found.
+  whose cells cover 51% of it (39% at row 2), and thirteen did not end within four hours. The route
+  stage now stops after seven iterations (77 minutes on fourteen threads, 5,128 markers), so that
+  the rest of the flow and sign-off run on its database; `make snowbell-drc-repair`
+  (`flow/snowbell/drc_repair.tcl`) goes on from it but is not part of the signed layout. Counting
+  the gap cells' pin access in the global route (a region adjustment of the gap) raised its
+  overflow to 4,986 or more; a placement with the gap closed to cells lost 2.3 ns of setup slack at
+  the tree stage; and a partial blockage that lets the gap fill to 20% came out of detailed
+  placement with the gap empty and its global route at 15,749 of overflow and 6.07 m of wire
+  against 3.49 m. Rows 2 and 3 are at the pool column's capacity. What is left is fewer nets
+  across the rows (the placer puts bank-port and return logic in and beside the gap; the flat top
+  netlist gives it no unit names to guide it by) or more room, which at 1.6:1 only a taller and
+  wider die gives, against the utilization target that is already missed. Why the global router's
+  model has no TopMetal1 capacity in some gcell columns over the partitions was not found. The
+  top's sign-off misses on routing, drc, lvs, antenna, slack, electrical, clocks, flat timing and
+  current density all lie at the route's markers and detours (`runs/snowbell_signoff_first.rst`).
+- **Top gate-level simulation from random starts.** gatesim fails at the top from two of its three
+  random starts (a lane sample with no owner at 517 ns, then an enable to a slot that has not
+  drained) on both netlists, and passes from the third and from all ones; the partition's own
+  gatesim passes from random starts. The RTL from the same starts stops at 4 ns on assertions that
+  are not held off during reset, so it cannot be compared. The cause is not found yet
+  (`runs/snowbell_signoff_first.rst`); if it is the design's, the RTL change it calls for comes
+  after the freeze with this run as its reason.
 - **Top equivalence (tool).** `[[inserted]]` can name only the top's ports, so the partitions'
   scan inputs, which the stitching connects to lockup latches and a top segment laid out after
   synthesis, are compared against the RTL's direct chaining. It stands in `signoff/pending` with a
@@ -95,15 +113,16 @@ has the table of runs.
   reads clock-pin slew; sign-off's clocks check holds it to 150 ps at typical.
 - **Metal fill.** Both levels' sign-off and the hand-off read the filled GDS that `make fill`
   writes (`scripts/fill.py`). The partition's leaves Metal5 and TopMetal1 to the top, whose wires
-  cross it there; its drc and lvs pass on it (`runs/chan_group_fill.rst`), and of the kit's density
-  rules only those of Metal5, TopMetal1 and TopMetal2 fail on the partition alone. The density rules
-  are chip-wide, so they run in the top's sign-off on the top's filled GDS, which merges the
-  partition's. The partition's whole sign-off has not been run again on the filled GDS; its drc and
-  lvs have.
-- **Route stage at the top.** The route stage now repairs design rules, setup and hold on the
+  cross it there; its whole sign-off passes on it but for its mutant draw
+  (`runs/chan_group_signoff_filled.rst`), and of the kit's density rules only those of Metal5,
+  TopMetal1 and TopMetal2 fail on the partition alone (`runs/chan_group_fill.rst`). The density
+  rules are chip-wide, so they run in the top's sign-off on the top's filled GDS, which merges the
+  partition's; they pass there.
+- **Route stage at the top.** The route stage repairs design rules, setup and hold on the
   global route's parasitics (route q: setup -0.007 ns, hold -0.106 ns at `u_credit.pop_q[14]`).
-  `make snowbell-eco` (`flow/snowbell/route_eco.tcl`) repairs on the routed database with extracted
-  parasitics and reroutes only the touched nets; it was written but not yet run.
+  `make snowbell-eco` (`flow/snowbell/route_eco.tcl`) repairs timing on the routed database with
+  extracted parasitics and reroutes only the touched nets; it has not been run, since its detailed
+  route would work on every marker that the bounded route left.
 
 ## Layout of the repository
 
