@@ -69,9 +69,12 @@ module grp_config
 
     assign clear = write_ctrl && cfg_wdata[0];
 
+    // The settings clock also runs during reset, so that the registers below are cleared by a
+    // reset that has no falling edge in simulation (held low from the start), as the flops are
+    // in silicon
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_slot),
+      .enable    (write_slot || !rst_n),
       .test_mode (test_mode),
       .gated_clk (settings_clk)
     );

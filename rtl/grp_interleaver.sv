@@ -258,7 +258,7 @@ module grp_interleaver
 
   // The byte chain runs in step with the visit pipeline
   always_ff @(posedge clk) begin
-    if (land_valid && coded_valid) begin
+    if (rst_n && land_valid && coded_valid) begin
       assert (coded_slot == land_slot);
     end
   end

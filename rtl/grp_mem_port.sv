@@ -118,10 +118,12 @@ module grp_mem_port
   // The reservations keep the queue from overflowing, and the pool never returns more credits
   // than it was given
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (rst_n && push_valid) begin
       assert (!queue_valid[queue_write] || pop && queue_read == queue_write);
     end
-    assert (credits <= 3'(POOL_CREDITS));
+    if (rst_n) begin
+      assert (credits <= 3'(POOL_CREDITS));
+    end
   end
 
   // Request register
@@ -181,7 +183,7 @@ module grp_mem_port
 
   // Each read holds a reorder queue entry until it returns, so at most 16 are open
   always_ff @(posedge clk) begin
-    if (tag_push) begin
+    if (rst_n && tag_push) begin
       assert (tag_write - tag_read != 5'(TAG_DEPTH));
     end
   end

@@ -53,3 +53,28 @@ At 58% two partitions stacked in a 1.6:1 die leave a pool column that the banks 
 cells fill to 47.6% at best. 52% would need partitions of 81% of their present area. The layout
 keeps the routed outline above (a partition 3.8 um taller than the tool's), and the top's 52%
 stays on the pending list.
+
+Change after the freeze
+-----------------------
+
+The top's first sign-off run (`snowbell_signoff_first <snowbell_signoff_first.rst>`_) failed
+gatesim from two of its three random starts. A rebuild of that simulation with probes traced it
+to the partition's slot settings registers (``grp_config``): they run on a gated clock with an
+asynchronous reset written as ``@(posedge settings_clk or negedge rst_n)``. In the top's
+simulation the partitions' reset comes from a flop of the top's netlist that powers up low, so
+from some starts it has no falling edge, the gated clock does not run during reset, and the
+registers keep their random start values (a slot enabled with no owner, a sample tagged 0 at
+517 ns). In silicon the flops' reset is a level and clears them; the RTL did not say so in
+simulation. Three assertions of the memory port and the interleaver also checked their random
+state at the first clock edge inside reset.
+
+The change: the settings clock gate is also enabled while reset is low (``write_slot || !rst_n``,
+one OR gate a slot), and those assertions are held off during reset. With it, the top's gatesim
+on the same top netlists passes every run from every start::
+
+  signoff run signoff/snowbell.toml --only gatesim -j 3 --out build/signoff/snowbell.gatesim2
+  PASS  gatesim      24 of 24 runs
+
+and the partition's bench passes (``signoff run signoff/chan_group.toml --only design,bench``).
+The partition's layouts and sign-off runs before this change are of commit 101ebc8; both levels
+are taken through the flow again on the changed RTL.
