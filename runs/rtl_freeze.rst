@@ -69,11 +69,13 @@ simulation. Three assertions of the memory port and the interleaver also checked
 state at the first clock edge inside reset.
 
 The change: the settings clock gate is also enabled while reset is low (``write_slot || !rst_n``,
-one OR gate a slot), and those assertions are held off during reset. With it, the top's gatesim
-on the same top netlists passes every run from every start::
+one OR gate a slot), and those assertions are held off during reset. With it, the top's gatesim on the same top netlists passed every run from every start; its
+only failing item was the pending row for gatesim, which then covered nothing and has been
+removed::
 
   signoff run signoff/snowbell.toml --only gatesim -j 3 --out build/signoff/snowbell.gatesim2
-  PASS  gatesim      24 of 24 runs
+  FAIL  gatesim      24 of 25 items passed, 147 s
+          fail pending/*: nothing fails under the pending row snowbell:gatesim: remove the row
 
 and the partition's bench passes (``signoff run signoff/chan_group.toml --only design,bench``).
 The partition's layouts and sign-off runs before this change are of commit 101ebc8; both levels
