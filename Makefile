@@ -129,7 +129,7 @@ snowbell-final:
 # Detailed-route repair of the routed top (flow/snowbell/drc_repair.tcl): goes on from the route
 # stage's database before fillers, and writes 5_route.odb again; the route stage's own is kept
 # as 5_route_bounded.odb.
-REPAIR_ITERATIONS ?= 20
+REPAIR_ITERATIONS ?= 8
 snowbell-drc-repair:
 	test -f $(SNOWBELL_RESULTS)/5_route_bounded.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_bounded.odb
 	REPAIR_INPUT=$(SNOWBELL_RESULTS)/5_2_route.odb REPAIR_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \

@@ -334,12 +334,42 @@ run and placement v. The router's report (``5_route_drc.rpt``, sorted by the sho
 
 ``check_antennas`` after the route: 308 nets and 319 pins over an antenna ratio. The database was
 copied into the flow's base folder and taken through ``make snowbell-final`` (extraction, GDS
-with the partitions' filled GDS merged, 1.5 minutes) and ``make snowbell-fill`` (3.4 minutes):
+with the partitions' filled GDS merged, 1.5 minutes) and ``make snowbell-fill`` (3.4 minutes)::
 
   fill: snowbell, 3235.68 x 2022.30 um, 12 blocks, read in 4 s
   Metal2     drawn  33.21%  fill  11.42%  total  44.63%  (ok)
   TopMetal1  drawn   8.96%  fill  31.99%  total  40.95%  (ok)
   TopMetal2  drawn  29.67%  fill  16.09%  total  45.76%  (ok)
+
+The repair stage's script (``flow/snowbell/drc_repair.tcl``) was then run on a copy of route q's
+routed database before fillers, on eight threads beside the sign-off, to see how far the router
+gets from there. It kept the wires and began its own iteration count again, on the markers left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 5,122
+     - 5,123
+     - 5,119
+     - 4,751
+     - 4,291
+     - 3,987
+     - 3,798
+     - 3,607
+
+It was stopped in its ninth iteration after 70 minutes, to free the cores for the partition's
+next run; its database was not written, and the stage's default is now eight iterations
+(``REPAIR_ITERATIONS``), about the time those took.
 
 This is the layout of the top's first sign-off run (`snowbell_signoff_first
 <snowbell_signoff_first.rst>`_), which counts what it leaves open.
