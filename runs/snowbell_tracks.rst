@@ -306,6 +306,50 @@ follows it. So the cells that the placer puts in the gap sit where their nets ar
 moved out, they lengthen the crossing nets and crowd the channels and the central band, which
 are full too.
 
+Three probes on four threads then took the gap apart from its cells, each from route q's
+synthesis and with the partition's run f views (``make -f $FLOW_HOME/Makefile`` with
+``FLOW_VARIANT``; the odb script above gives the gap's cell area after detailed placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change from route q
+     - Gap rows 2 and 3 full
+     - Tree stage setup, hold (ns)
+     - Global-route overflow
+     - Wire length
+   * - w
+     - die 100 um wider (3335.68 um, 1.65:1), gap 268.64 um; gap rows counted as in t2
+     - 43.4%, 53.0%
+     - +0.11, +0.05
+     - 3,633
+     - 3.79 m
+   * - x
+     - placement v's global placement (gap at most 20%), the partial blockages released before
+       detailed placement (``PRE_DETAIL_PLACE_TCL = flow/snowbell/gap_release.tcl``); gap rows
+       counted as in t2
+     - 6.6%, 9.5%
+     - +0.03, +0.05
+     - 7,554
+     - 4.27 m
+   * - x2
+     - x's tree database, global route with route q's layer adjustments only
+     - 6.6%, 9.5%
+     - +0.03, +0.05
+     - 184 (Metal2 0, Metal4 21, Metal5 2, TopMetal1 161)
+     - 3.68 m
+
+A wider gap only drew more cells into it (w). With the blockage released before detailed
+placement (x), the tree stage kept its slack, unlike placements u and v, so what broke their
+trees was the detailed placer moving every gap cell out by up to 200 um. Probe x was routed with
+the gap's capacity cut for cell pin access that its nearly empty gap no longer has; routed with the
+layer adjustments alone (x2) it came to route q's overflow with no Metal2 overflow at all, while
+route q's gap held 39% and 51% of cells whose pin access the detailed router could not resolve.
+Placement x is therefore the flow's placement from here on (``GAP_KEEPOUT_ROWS``,
+``GAP_MAX_DENSITY`` and the release hook in ``flow/snowbell/config.mk``); its detailed route is in
+the route records that follow.
+
 So the crossing demand of rows 2 and 3 (about 840 nets against the 573 signals that the
 specification counts) is at the pool column's capacity, and the logic that the placer puts in and
 beside the gap is part of it. The detailed route of route q was started again with the stage's

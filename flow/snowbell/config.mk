@@ -66,6 +66,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # Placement
 # Scan chains and their lockup latches are stitched once global placement has spread the flops.
 export PLACE_DENSITY = 0.62
+# The gap between the bank columns at rows 2 and 3 carries about 840 crossing nets; the global
+# placer fills it to at most 20% (a partial blockage, flow/snowbell/floorplan.tcl), and the
+# blockage is released before detailed placement, which would treat it as a hard one
+# (runs/snowbell_tracks.rst, placements v and x).
+export GAP_KEEPOUT_ROWS = 2 3
+export GAP_MAX_DENSITY = 20
+export PRE_DETAIL_PLACE_TCL = flow/snowbell/gap_release.tcl
 export POST_GLOBAL_PLACE_TCL = flow/snowbell/scan.tcl
 
 # Clock tree
