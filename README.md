@@ -21,7 +21,8 @@ detailed router's markers, is below.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 101ebc8 (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The RTL was frozen at commit 101ebc8 and changed once since, in
+the partition's reset of its slot settings, for a failing gatesim (`runs/rtl_freeze.rst`).
 Both levels have stitched scan chains. The partition is routed, streamed, filled and through a
 whole sign-off run on its filled GDS (`runs/chan_group_signoff_filled.rst`): every check passes
 but its own mutant draw, which is pending. The top went through placement, its clock tree, global
@@ -85,13 +86,14 @@ runs.
   model has no TopMetal1 capacity in some gcell columns over the partitions was not found. The
   top's sign-off misses on routing, drc, lvs, antenna, slack, electrical, clocks, flat timing and
   current density all lie at the route's markers and detours (`runs/snowbell_signoff_first.rst`).
-- **Top gate-level simulation from random starts.** gatesim fails at the top from two of its three
-  random starts (a lane sample with no owner at 517 ns, then an enable to a slot that has not
-  drained) on both netlists, and passes from the third and from all ones; the partition's own
-  gatesim passes from random starts. The RTL from the same starts stops at 4 ns on assertions that
-  are not held off during reset, so it cannot be compared. The cause is not found yet
-  (`runs/snowbell_signoff_first.rst`); if it is the design's, the RTL change it calls for comes
-  after the freeze with this run as its reason.
+- **Reset of the partition's slot settings in simulation.** The top's first gatesim failed from
+  two of three random starts: the partition's slot settings registers, on a gated clock with an
+  asynchronous reset, kept their random start values where the partitions' reset had no falling
+  edge in simulation. The RTL was changed after the freeze for it (the settings clock also runs
+  during reset, and three assertions are held off during reset; `runs/rtl_freeze.rst`), and the
+  top's gatesim on the same netlists then passed every run. The all-RTL bench from a random start
+  (not a sign-off check) still stops at the first clock edge, where the top's own reset pipeline
+  can start released in RTL simulation; it was not traced further.
 - **Top equivalence (tool).** `[[inserted]]` can name only the top's ports, so the partitions'
   scan inputs, which the stitching connects to lockup latches and a top segment laid out after
   synthesis, are compared against the RTL's direct chaining. It stands in `signoff/pending` with a
