@@ -322,6 +322,17 @@ DRC count is that of the kit's KLayout decks.
      - 769 (kit's deck)
      - 509,476 (top's own cells)
      - 46.66%
+   * - `chan_group_signoff_fifth`_
+     - chan_group
+     - c53114b
+     - sign-off (run g)
+     - 0.190
+     - 0.000
+     - 0.099
+     - 0
+     - 0
+     - 742,450
+     - 69.9%
    * - `chan_group_fill`_
      - chan_group
      - 101ebc8
@@ -347,6 +358,7 @@ DRC count is that of the kit's KLayout decks.
      - 69.5%
 
 .. _chan_group_fill: chan_group_fill.rst
+.. _chan_group_signoff_fifth: chan_group_signoff_fifth.rst
 .. _snowbell_signoff_first: snowbell_signoff_first.rst
 .. _chan_group_signoff_filled: chan_group_signoff_filled.rst
 .. _synthesis_first: synthesis_first.rst
