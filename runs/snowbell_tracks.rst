@@ -417,3 +417,59 @@ next run; its database was not written, and the stage's default is now eight ite
 
 This is the layout of the top's first sign-off run (`snowbell_signoff_first
 <snowbell_signoff_first.rst>`_), which counts what it leaves open.
+
+Placement x in the flow (run r)
+-------------------------------
+
+With placement x in the configuration and the partition's run g views (the RTL changed after the
+freeze, record `rtl_freeze <rtl_freeze.rst>`_), the top was taken from synthesis through the
+global route on twelve threads and through the bounded detailed route on fourteen::
+
+  make snowbell-place snowbell-cts snowbell-grt NUM_CORES=12
+  make snowbell-route snowbell-final snowbell-fill
+
+The gaps at rows 2 and 3 held 6.8% and 7.0% of cells after detailed placement, the tree stage
+ended at +0.01 ns setup and +0.05 ns hold, and the global route at 196 gcells over (Metal4 22,
+Metal5 2, TopMetal1 172, none on Metal2 and Metal3), wire length 3.69 m. The seven detailed-route
+iterations took 46 minutes against route q's 77:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Run r
+     - 23,717
+     - 13,081
+     - 12,124
+     - 5,102
+     - 3,873
+     - 2,922
+     - 2,749
+   * - Route q
+     - 30,144
+     - 21,111
+     - 19,854
+     - 10,313
+     - 7,935
+     - 6,631
+     - 5,128
+
+The router's report after the last iteration, sorted by the same script::
+
+  2749 markers: 2143 shorts, 603 metal spacing, 3 cut shorts
+  1732 central band (1195 on Metal2)    473 channel S
+   281 gap row 3                          52 gap row 2
+   127 over bank rows 2 and 3 (Metal5)    70 channel N
+    14 die margin
+
+The gaps, which held 3,411 of route q's markers, now hold 333; the central band between bank rows
+2 and 3, where the cells that left the gaps went, holds most of the rest. ``check_antennas`` after
+the route: 345 nets. This is the layout of the top's second sign-off run (`snowbell_signoff_second
+<snowbell_signoff_second.rst>`_).
