@@ -333,6 +333,39 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 742,450
      - 69.9%
+   * - `snowbell_tracks`_ (w, x, x2)
+     - snowbell
+     - 101ebc8
+     - global route: wider die; gap at most 20% with gap rows counted; the same with layer adjustments only
+     - +0.11, +0.03, +0.03 (tree)
+     - 
+     - +0.05 (tree)
+     - 3,633, 7,554, 184
+     - 
+     - 
+     - 46.66% (x, x2); w not measured
+   * - `snowbell_tracks`_ (r)
+     - snowbell
+     - c53114b
+     - detailed route bounded to 7 iterations, gap at most 20%
+     - 
+     - 
+     - 
+     - 196
+     - 2,749 (router)
+     - 
+     - 46.66%
+   * - `snowbell_signoff_second`_
+     - snowbell
+     - c53114b
+     - sign-off of run r
+     - -3.121
+     - 
+     - -0.153
+     - 196
+     - 397 (kit's deck)
+     - 514,606 (top's own cells)
+     - 46.66%
    * - `chan_group_fill`_
      - chan_group
      - 101ebc8
@@ -358,6 +391,7 @@ DRC count is that of the kit's KLayout decks.
      - 69.5%
 
 .. _chan_group_fill: chan_group_fill.rst
+.. _snowbell_signoff_second: snowbell_signoff_second.rst
 .. _chan_group_signoff_fifth: chan_group_signoff_fifth.rst
 .. _snowbell_signoff_first: snowbell_signoff_first.rst
 .. _chan_group_signoff_filled: chan_group_signoff_filled.rst

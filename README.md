@@ -12,10 +12,10 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 The top as placed in run `top_utilization` (RTL of commit 62eaf6e): four partitions R0/MY, the
 eight banks in rows facing channels N and S, top logic coloured by unit. The top's global-route
 congestion, with the west pins at the channel mouth, is in `runs/snowbell_congestion.png`.
-The partition's routed layout of run f (`runs/chan_group_signoff_fourth.rst`), routing layers
+The partition's routed layout of run g (`runs/chan_group_signoff_fifth.rst`), routing layers
 only, drawn by `make routed-figures` from its final GDS, is `runs/chan_group_routed.png`; the
-top's, from the final GDS of its first sign-off run (`runs/snowbell_signoff_first.rst`) with the
-detailed router's markers, is below.
+top's, from the final GDS of its second sign-off run (`runs/snowbell_signoff_second.rst`) with the
+detailed router's markers, is below (run r; the router's markers are drawn small).
 
 ![snowbell routed](runs/snowbell_routed.png)
 
@@ -23,16 +23,18 @@ detailed router's markers, is below.
 
 The design is **not signed off**. The RTL was frozen at commit 101ebc8 and changed once since, in
 the partition's reset of its slot settings, for a failing gatesim (`runs/rtl_freeze.rst`).
-Both levels have stitched scan chains. The partition is routed, streamed, filled and through a
-whole sign-off run on its filled GDS (`runs/chan_group_signoff_filled.rst`): every check passes
-but its own mutant draw, which is pending. The top went through placement, its clock tree, global
-routing (185 of overflow) and a detailed route bounded to seven iterations, which left 5,128
-markers, nearly all in the gap between the bank columns at rows 2 and 3 and in channel S
-(`runs/snowbell_tracks.rst`); its final stage, fill, hand-off views and a whole sign-off run
-followed (`runs/snowbell_signoff_first.rst`). That run fails on routing, drc, lvs, antenna,
-slack, electrical, clocks and gatesim, and is open on equivalence and levels; each stands in
-`signoff/pending` with its figure. Figures name their run; `runs/README.rst` has the table of
-runs.
+Both levels have stitched scan chains. The partition was taken through the flow again on the
+changed RTL (run g) and through a whole sign-off run on its filled GDS
+(`runs/chan_group_signoff_fifth.rst`): every check passes but its own mutant draw, which is
+pending. The top is placed with the gap between the bank columns held to 20% of cells, clock-tree
+built, globally routed (196 of overflow, none on Metal2) and detailed-routed with a bound of seven
+iterations, which left 2,749 markers, most of them in the central band between bank rows 2 and 3
+and in channel S (`runs/snowbell_tracks.rst`, run r). Its final stage, fill, hand-off views and a
+whole sign-off run followed (`runs/snowbell_signoff_second.rst`): it fails on routing, drc, lvs,
+antenna, slack and electrical, all at the route's markers and detours, and is open on equivalence
+(a tool row) and levels (the partition's mutants); each stands in `signoff/pending` with its
+figure. The top's first run, on the earlier placement, is `runs/snowbell_signoff_first.rst`.
+Figures name their run; `runs/README.rst` has the table of runs.
 
 | Target | Measured | Run | State |
 |---|---|---|---|
@@ -40,19 +42,19 @@ runs.
 | Bench on the RTL | 12 of 12 runs pass, 6.7 s (top) and 8.4 s (partition) of simulation | same | met |
 | Coverage 90% of lines and branches | passes at both levels (CI) | `signoff run --only coverage`, `chan_group_signoff_fourth` | met |
 | Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition's own draw: 24 of 30, 18 of 20 | CI, `chan_group_signoff_fourth` | met at the top; partition pending (six survivors out of reach from the top) |
-| Partition sign-off | 27 checks pass on the filled GDS: setup +0.122 ns (slow), hold +0.058 ns (fast), both modes, DRC, LVS, antenna, IR, equivalence, gatesim, crossings, clocks, record, 33.8 mW | `chan_group_signoff_filled` | open on mutants |
-| Scan | 8 chains of 650/651 in the partition; 8 top chains of 3,034 to 3,039 flops through all four partitions with 32 lockup latches, and chain 8 of 90 pclk flops; every chain shifts on both final netlists | `scripts/scan_shift.py`, `snowbell_signoff_first` | met |
+| Partition sign-off | 27 checks pass on the filled GDS of run g: setup +0.190 ns (slow), hold +0.099 ns, both modes, DRC, LVS, antenna, IR, equivalence, gatesim, crossings, clocks, record, 33.5 mW | `chan_group_signoff_fifth` | open on mutants |
+| Scan | 8 chains of 650/651 in the partition; 8 top chains of 3,034 to 3,039 flops through all four partitions with 32 lockup latches, and chain 8 of 90 pclk flops; every chain shifts on both final netlists | `scripts/scan_shift.py`, `snowbell_signoff_second` | met |
 | Four-state reset | no control output unknown after reset at either level (577,416 checks) | `scripts/fourstate.sh` (CI) | met |
-| Current density | partition: worst element 55.2% of the LEF's DC limit; top: 3 of 417,455 elements over, worst 119.2% on Metal1 in a cell's VSS pin, width taken on the safe side | `scripts/check_current_density.py` on `snowbell_signoff_first` | partition met; top **missed**, pending |
-| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines at least 14 um apart | `scripts/check_tm2_spacing.py` on `snowbell_signoff_first` | met |
+| Current density | worst element 51.7% (partition) and 70.2% (top) of the LEF's DC limit, none over | `scripts/check_current_density.py` on `snowbell_signoff_second` | met |
+| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines at least 14 um apart | `scripts/check_tm2_spacing.py` on `snowbell_signoff_second` | met |
 | Partition utilization 58% | 57.98% (1103.52 x 986.58 um) | `rtl_freeze` | met |
 | Top utilization 52% at 1.6:1 | 46.66% at 1.600 (3235.68 x 2022.30 um) | `snowbell_route` | **missed**, pending (see below) |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, frozen north pin order, west pins at the channel mouth | checked | `scripts/check_floorplan.py` | met |
-| Top routing | global route 185 overflow; detailed route bounded to 7 iterations, 5,128 markers left (3,411 in the gap at rows 2 and 3, 814 in channel S); sign-off: 1,541 shorts, drc 769 items, lvs 116 shorts, 308 antenna nets | `snowbell_tracks`, `snowbell_signoff_first` | **missed**, pending |
-| Top sign-off | passes lock, design, bench, coverage, mutants, size, structure, crossings (8 of 8), placement, macros, grid, power (180.8 mW), IR (1.26%), parasitics, corners, sdc, constrained, exceptions, goals; setup -1.370 ns, hold -0.086 ns (slow), 146 slew pins, one port register 0.66 ns off the clock mean, gatesim from random starts fails | `snowbell_signoff_first` | **missed**, pending |
-| Top equivalence | 32 of 1,748 partition inputs (the scan inputs) differ from the RTL's direct chaining, in equiv and rtl | `snowbell_signoff_first` | pending (tool: see below) |
-| Flat timing across both levels | setup -1.369 ns, hold -0.086 ns at slow; pool stage 1-2 misses for six partition-bank pairs (worst -0.975 ns); partition port budgets met in all four copies | `scripts/flat_timing.sh` on `snowbell_signoff_first` | **missed**, pending |
+| Top routing | global route 196 overflow (none on Metal2); detailed route bounded to 7 iterations, 2,749 markers left (1,732 in the central band, 473 in channel S, 333 in the gap); sign-off: 930 shorts, drc 397 items, lvs 115 shorts, 345 antenna nets | `snowbell_tracks` (run r), `snowbell_signoff_second` | **missed**, pending |
+| Top sign-off | passes lock, design, bench, coverage, mutants, gatesim (24 of 24), size, structure, crossings (8 of 8), placement, macros, grid, power (179.3 mW), IR (0.77%), parasitics, corners, clocks, sdc, constrained, exceptions, goals; setup -3.121 ns, hold -0.153 ns (slow), 212 slew pins | `snowbell_signoff_second` | **missed**, pending |
+| Top equivalence | 32 of 1,748 partition inputs (the scan inputs) differ from the RTL's direct chaining, in equiv and rtl | `snowbell_signoff_second` | pending (tool: see below) |
+| Flat timing across both levels | setup -3.121 ns, hold -0.153 ns at slow; pool stage 1-2 misses for 21 of 32 partition-bank pairs (worst -2.096 ns), other stages and partition port budgets met | `scripts/flat_timing.sh` on `snowbell_signoff_second` | **missed**, pending |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
 ### Open items
@@ -72,20 +74,23 @@ runs.
   and the detailed route was started with it (against the rule of starting only without overflow):
   it came down to 1,889 violations after twelve iterations, most of them Metal2 in the gap at row 3,
   whose cells cover 51% of it (39% at row 2), and thirteen did not end within four hours. The route
-  stage now stops after seven iterations (77 minutes on fourteen threads, 5,128 markers), so that
-  the rest of the flow and sign-off run on its database; `make snowbell-drc-repair`
-  (`flow/snowbell/drc_repair.tcl`) goes on from it but is not part of the signed layout. Counting
-  the gap cells' pin access in the global route (a region adjustment of the gap) raised its
-  overflow to 4,986 or more; a placement with the gap closed to cells lost 2.3 ns of setup slack at
-  the tree stage; and a partial blockage that lets the gap fill to 20% came out of detailed
-  placement with the gap empty and its global route at 15,749 of overflow and 6.07 m of wire
-  against 3.49 m. Rows 2 and 3 are at the pool column's capacity. What is left is fewer nets
-  across the rows (the placer puts bank-port and return logic in and beside the gap; the flat top
-  netlist gives it no unit names to guide it by) or more room, which at 1.6:1 only a taller and
-  wider die gives, against the utilization target that is already missed. Why the global router's
-  model has no TopMetal1 capacity in some gcell columns over the partitions was not found. The
-  top's sign-off misses on routing, drc, lvs, antenna, slack, electrical, clocks, flat timing and
-  current density all lie at the route's markers and detours (`runs/snowbell_signoff_first.rst`).
+  stage now stops after seven iterations, so that the rest of the flow and sign-off run on its
+  database; `make snowbell-drc-repair` (`flow/snowbell/drc_repair.tcl`) goes on from it but is not
+  part of the signed layout (from route q it took 5,128 markers to 3,607 in eight iterations).
+  Counting the gap cells' pin access in the global route, closing the gap to cells, and a wider
+  die all made the global route worse; what worked is a partial placement blockage that lets the
+  global placer fill the gap to 20%, released before detailed placement, which would otherwise
+  empty the gap (placements v and x). With it (run r) the gap holds 7% of cells, the global route
+  196 of overflow with none on Metal2, and the bounded detailed route 2,749 markers in 46 minutes
+  against 5,128 in 77; the markers are now mostly in the central band between rows 2 and 3, where
+  the gap's cells went, and in channel S. The detours round them set the top's setup slack
+  (-3.121 ns at slow) and its routing, drc, lvs, antenna and electrical misses
+  (`runs/snowbell_signoff_second.rst`). Rows 2 and 3 and the central band are at the pool column's
+  capacity; what is left is fewer nets across the rows (the flat top netlist gives the placer no
+  unit names to keep bank-port and return logic apart by) or more room, which at 1.6:1 only a
+  taller and wider die gives, against the utilization target that is already missed. Why the
+  global router's model has no TopMetal1 capacity in some gcell columns over the partitions was
+  not found.
 - **Reset of the partition's slot settings in simulation.** The top's first gatesim failed from
   two of three random starts: the partition's slot settings registers, on a gated clock with an
   asynchronous reset, kept their random start values where the partitions' reset had no falling
