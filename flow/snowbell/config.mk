@@ -84,10 +84,10 @@ export CLOCK_SINK_REACH = 150
 export PRE_GLOBAL_ROUTE_TCL = flow/snowbell/eco.tcl
 
 # Detailed route and fill
-# Seven iterations (0 to 6) bound the detailed route's time to about an hour and a half on
-# fourteen threads; the violations left after them are listed in the route's record, and the
-# route's repair stage (make snowbell-drc-repair) goes on from the routed database. Thirteen
-# iterations did not end within four hours (runs/snowbell_tracks.rst).
+# Seven iterations (0 to 6) bound the detailed route's time (46 minutes in run r, 77 on the
+# earlier placement of route q, fourteen threads); the violations left after them are listed in
+# the route's record, and the route's repair stage (make snowbell-drc-repair) goes on from the
+# routed database. Thirteen iterations did not end within four hours (runs/snowbell_tracks.rst).
 export DETAILED_ROUTE_END_ITERATION = 6
 # The post-route antenna repair runs the detailed route again after each diode insertion; with
 # violations left that is up to five more routes of unbounded time, so it runs in the repair stage.
