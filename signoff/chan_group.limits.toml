@@ -22,3 +22,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 615,575 um2 of cells after scan replacement at 58% of the core
+# (1.061 mm2) and the core margins give about 1.089 mm2; the bound allows one point of
+# utilization below 58%
+[[goal]]
+figure = "die_area_um2"
+max = 1107000

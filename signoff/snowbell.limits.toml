@@ -82,3 +82,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tx_samples_per_8_cycles"
 min = 12
+
+# Outline at RTL freeze: four partitions of about 1.089 mm2, 986,577 um2 of top cells and banks
+# at 52% of the rest of the core (1.897 mm2), 1.6:1 and the core margins give about 6.32 mm2;
+# the bound allows one point of utilization below 52%
+[[goal]]
+figure = "die_area_um2"
+max = 6360000
