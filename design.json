@@ -22,6 +22,7 @@
     "rtl/pool_bank.sv",
     "rtl/reg_file.sv",
     "rtl/reset_sync.sv",
+    "rtl/scan_lockup.sv",
     "rtl/snowbell.sv",
     "rtl/sync_2ff.sv",
     "rtl/top_credit.sv",

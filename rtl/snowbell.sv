@@ -136,6 +136,7 @@ module snowbell
   logic [31:0]                           cfg_wdata;
   logic [NUM_GROUPS-1:0]                 cfg_rvalid;
   logic [NUM_GROUPS-1:0][31:0]           cfg_rdata;
+  logic [NUM_GROUPS-1:0][7:0]            group_scan_in;
   logic [NUM_GROUPS-1:0][7:0]            group_scan_out;
 
   // Channel state between the units
@@ -314,7 +315,7 @@ module snowbell
     .cfg_rdata      (cfg_rdata[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[7:0]),
+    .scan_in        (group_scan_in[0]),
     .scan_out       (group_scan_out[0])
   );
 
@@ -347,7 +348,7 @@ module snowbell
     .cfg_rdata      (cfg_rdata[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (group_scan_out[0]),
+    .scan_in        (group_scan_in[1]),
     .scan_out       (group_scan_out[1])
   );
 
@@ -380,7 +381,7 @@ module snowbell
     .cfg_rdata      (cfg_rdata[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (group_scan_out[1]),
+    .scan_in        (group_scan_in[2]),
     .scan_out       (group_scan_out[2])
   );
 
@@ -413,14 +414,38 @@ module snowbell
     .cfg_rdata      (cfg_rdata[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (group_scan_out[2]),
+    .scan_in        (group_scan_in[3]),
     .scan_out       (group_scan_out[3])
   );
 
-  // Scan outputs stay low until the chains are stitched
-  logic [8:0]  unused_scan;
+  // Scan chains 0 to 7
+  // A chain runs through groups 0 to 3 in turn. A lockup latch, open while clk is low, follows
+  // each partition, so a bit that leaves one partition on a clock edge can't reach the next one
+  // before that partition's own edge, whatever the skew between their trees. The top's own flops are stitched after synthesis between the last latch and
+  // scan_out. Chain 8 holds the pclk flops alone and is stitched after synthesis too.
+  logic [7:0]  chain_tail;
 
-  assign unused_scan = {scan_in[8], group_scan_out[3]};
-  assign scan_out = '0;
+  assign group_scan_in[0] = scan_in[7:0];
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_scan
+    for (genvar group = 1; group < NUM_GROUPS; group++) begin : g_link
+      scan_lockup scan_lockup_link (
+        .clk (clk),
+        .d   (group_scan_out[group-1][chain]),
+        .q   (group_scan_in[group][chain])
+      );
+    end
+
+    scan_lockup scan_lockup_tail (
+      .clk (clk),
+      .d   (group_scan_out[NUM_GROUPS-1][chain]),
+      .q   (chain_tail[chain])
+    );
+  end
+
+  logic  unused_scan;
+
+  assign unused_scan = scan_in[8];
+  assign scan_out = {1'b0, chain_tail};
 
 endmodule

@@ -435,15 +435,19 @@ def flop_counts(modules, name, prefix=""):
 
 
 def check_lockup_latches(tracer, top, chains):
-    """Every partition entry is preceded by a latch open while clk is low, with its reset held off."""
+    """A latch open while clk is low, with its reset held off, follows every partition on a chain
+    and stands in front of every partition that a chain does not enter from its scan input."""
     graph = tracer.graph(top)
     problems = []
     for segment in chains:
-        previous = None
-        for kind, name, _ in segment.steps:
-            if kind == "partition" and (previous is None or previous[0] != "latch"):
+        steps = segment.steps
+        for index, (kind, name, _) in enumerate(steps):
+            if kind != "partition":
+                continue
+            if index > 0 and steps[index - 1][0] != "latch":
                 problems.append(f"{segment.start}: no lockup latch in front of {name}")
-            previous = (kind, name)
+            if index + 1 >= len(steps) or steps[index + 1][0] != "latch":
+                problems.append(f"{segment.start}: no lockup latch after {name}")
     for segment in chains:
         for kind, name, _ in segment.steps:
             if kind != "latch":

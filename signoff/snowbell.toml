@@ -38,12 +38,12 @@ lib = { slow = "build/flow/results/ihp-sg13g2/chan_group/base/chan_group_slow.li
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
+reason = "scan flops replace the plain ones after synthesis, and after global placement each chain's top segment is stitched between its last lockup latch and scan_out, so scan_out is rewired"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain enters a partition, open while clk is low"
+names = ["*scan_lockup_*"]
+reason = "lockup latches after each partition on scan chains 0 to 7, open while clk is low"
 
 [[allow]]
 what = "unread_input"

@@ -10,9 +10,9 @@ SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 
 TOP_RTL := rtl/snowbell_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/pool_bank.sv \
   rtl/bank_pool.sv rtl/top_ingress.sv rtl/top_credit.sv rtl/top_egress.sv rtl/apb_bridge.sv \
-  rtl/reg_file.sv rtl/snowbell.sv
+  rtl/reg_file.sv rtl/scan_lockup.sv rtl/snowbell.sv
 GROUP_RTL := rtl/rrc_taps_pkg.sv $(sort $(wildcard rtl/grp_*.sv)) rtl/chan_group.sv
-MODELS := tests/models/sg13g2_slgcp_1.v
+MODELS := tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_dllrq_1.v
 
 POOL_RTL := rtl/snowbell_pkg.sv rtl/clock_gate.sv rtl/pool_bank.sv rtl/bank_pool.sv
 CONTROL_RTL := rtl/snowbell_pkg.sv rtl/sync_2ff.sv rtl/apb_bridge.sv rtl/reg_file.sv
