@@ -65,3 +65,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
+
+# The partition's own bench, with a model of the pool, for what the top cannot send: a beat into
+# a full FIFO, MODE codes 5 to 7, a packet running on past 47 beats at one beat a cycle, and a
+# reset between two clock edges
+[[extra_bench]]
+top = "chan_group_tb"
+files = ["tests/unit/chan_group/chan_group_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=reset +stall=10 +seed=5",
+  "+test=fifo_full",
+  "+test=orders +stall=20 +seed=6",
+  "+test=discards +seed=7",
+  "+test=rules +stall=10 +seed=4",
+  "+test=mixed +stall=35 +credit_delay=3 +seed=2"
+]

@@ -30,6 +30,7 @@ module pool_tb;
   int          reads_done [NUM_GROUPS];
   int          latency_min [NUM_GROUPS];
   int          latency_max [NUM_GROUPS];
+  longint      last_read_cycle [NUM_GROUPS];
 
   initial begin
     forever #4.3475 clk = ~clk;
@@ -100,6 +101,7 @@ module pool_tb;
     end
     credits[p]--;
     if (!write) begin
+      last_read_cycle[p] = cycle;
       read_cycle[p].push_back(cycle);
       read_expect[p].push_back(want);
     end
@@ -113,19 +115,23 @@ module pool_tb;
     req_valid[p] = 1'b0;
   endtask
 
+  // A lost read ends the wait after 2,000 cycles, so that the cases after it still run
   task automatic drain();
     int quiet;
+    int waited;
     quiet = 0;
+    waited = 0;
     while (quiet < 40) begin
       @(posedge clk);
       #1.0;
       quiet++;
+      waited++;
       for (int p = 0; p < NUM_GROUPS; p++) begin
         if (read_cycle[p].size() != 0 || credits[p] != POOL_CREDITS) begin
           quiet = 0;
         end
       end
-      if (cycle > 200000) begin
+      if (waited > 2000) begin
         fail("requests never complete");
         return;
       end
@@ -134,6 +140,10 @@ module pool_tb;
 
   function automatic logic [31:0] pattern(int p, logic [11:0] addr);
     return {4'(p), 4'hA, 12'(addr), 12'(addr ^ 12'h5C3)};
+  endfunction
+
+  function automatic string span(int low, int high);
+    return low > high ? "none" : $sformatf("%0d to %0d", low, high);
   endfunction
 
   function automatic void clear_latency();
@@ -145,12 +155,15 @@ module pool_tb;
 
   initial begin
     int pairs;
+    int opposite;
+    int opposite_met;
     int order_reads;
     int waited;
     for (int p = 0; p < NUM_GROUPS; p++) begin
       credits[p] = POOL_CREDITS;
       reads_done[p] = 0;
     end
+    opposite_met = 0;
     clear_latency();
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
@@ -177,6 +190,90 @@ module pool_tb;
         end else begin
           pairs++;
         end
+      end
+    end
+
+    // Two partitions reading opposite bank columns in the same cycle, for every ordered pair
+    // and every bank of each column. Each partition has its own return path from each column,
+    // so both reads must take exactly seven cycles. Side 0 reads the west column (banks 0 to 3),
+    // side 1 the east column (banks 4 to 7).
+    opposite = 0;
+    for (int west = 0; west < NUM_GROUPS; west++) begin
+      for (int east = 0; east < NUM_GROUPS; east++) begin
+        int group [2];
+        int low [2];
+        int high [2];
+        int met;
+        if (west == east) begin
+          continue;
+        end
+        group = '{west, east};
+        low = '{1000, 1000};
+        high = '{0, 0};
+        met = 0;
+        for (int west_bank = 0; west_bank < NUM_BANKS / 2; west_bank++) begin
+          for (int east_bank = NUM_BANKS / 2; east_bank < NUM_BANKS; east_bank++) begin
+            int bank [2];
+            logic [11:0] addr [2];
+            logic [31:0] data [2];
+            int done [2];
+            int errors_before;
+            bit good;
+            bank = '{west_bank, east_bank};
+
+            // Fresh words, so that data from another case cannot match
+            for (int side = 0; side < 2; side++) begin
+              addr[side] = 12'((bank[side] << 9) | (400 + 8 * group[side] + bank[side]));
+              data[side] = pattern(group[side], addr[side]) ^ 32'(opposite);
+              request(group[side], 1'b1, addr[side], 4'hF, data[side], '0);
+            end
+            drain();
+
+            // Both reads from their request registers in one cycle
+            clear_latency();
+            for (int side = 0; side < 2; side++) begin
+              done[side] = reads_done[group[side]];
+            end
+            errors_before = errors;
+            fork
+              request(west, 1'b0, addr[0], 4'h0, 32'h0, data[0]);
+              request(east, 1'b0, addr[1], 4'h0, 32'h0, data[1]);
+            join
+            drain();
+
+            good = errors == errors_before;
+            if (last_read_cycle[west] != last_read_cycle[east]) begin
+              fail($sformatf("groups %0d and %0d: reads issued in cycles %0d and %0d", west, east,
+                             last_read_cycle[west], last_read_cycle[east]));
+              good = 1'b0;
+            end
+            for (int side = 0; side < 2; side++) begin
+              int p;
+              string where;
+              p = group[side];
+              where = $sformatf("group %0d bank %0d, read in one cycle with group %0d bank %0d", p,
+                                bank[side], group[1 - side], bank[1 - side]);
+              if (reads_done[p] != done[side] + 1) begin
+                fail({where, ": read data missing"});
+                read_cycle[p].delete();
+                read_expect[p].delete();
+                good = 1'b0;
+              end else begin
+                low[side] = latency_min[p] < low[side] ? latency_min[p] : low[side];
+                high[side] = latency_max[p] > high[side] ? latency_max[p] : high[side];
+                if (latency_min[p] != ROUND_TRIP || latency_max[p] != ROUND_TRIP) begin
+                  fail($sformatf("%s: round trip %0d cycles", where, latency_max[p]));
+                  good = 1'b0;
+                end
+              end
+            end
+            met += int'(good);
+            opposite++;
+          end
+        end
+        opposite_met += met;
+        $display("OPPOSITE west group %0d, east group %0d: %0d of 16 bank pairs met, ", west, east,
+                 met, "cycles west %s, east %s", span(low[0], high[0]), span(low[1], high[1]));
       end
     end
 
@@ -227,12 +324,14 @@ module pool_tb;
       fail("no read waited, so there was no contention");
     end
 
-    if (errors == 0 && pairs == NUM_GROUPS * NUM_BANKS) begin
-      $display("POOL PASS: %0d partition-bank pairs at %0d cycles, %0d contended reads in order",
-               pairs, ROUND_TRIP, order_reads);
+    if (errors == 0 && pairs == NUM_GROUPS * NUM_BANKS && opposite_met == opposite) begin
+      $display("POOL PASS: %0d partition-bank pairs at %0d cycles, ", pairs, ROUND_TRIP,
+               "%0d opposite-column read pairs at %0d cycles, ", opposite_met, ROUND_TRIP,
+               "%0d contended reads in order", order_reads);
     end else begin
-      $display("POOL FAIL: %0d errors, %0d of %0d pairs at %0d cycles", errors, pairs,
-               NUM_GROUPS * NUM_BANKS, ROUND_TRIP);
+      $display("POOL FAIL: %0d errors, %0d of %0d pairs and ", errors, pairs,
+               NUM_GROUPS * NUM_BANKS, "%0d of %0d opposite-column read pairs at %0d cycles",
+               opposite_met, opposite, ROUND_TRIP);
     end
     $finish;
   end

@@ -10,11 +10,15 @@ MODELS := tests/models/sg13g2_slgcp_1.v
 BENCH := $(HERE)/chan_group_tb.sv
 SIM := $(BUILD)/sim/Vchan_group_tb
 
-RUNS := mixed mixed_stall workload rules
+RUNS := mixed mixed_stall workload rules reset fifo_full orders discards
 mixed_ARGS := +test=mixed
 mixed_stall_ARGS := +test=mixed +stall=35 +credit_delay=3 +seed=2
 workload_ARGS := +test=workload +stall=20 +seed=3 +packet_sets=3 +extra=120000
 rules_ARGS := +test=rules +stall=10 +seed=4
+reset_ARGS := +test=reset +stall=10 +seed=5
+fifo_full_ARGS := +test=fifo_full
+orders_ARGS := +test=orders +stall=20 +seed=6
+discards_ARGS := +test=discards +seed=7
 
 .PHONY: all lint test spans synth $(RUNS)
 

@@ -22,7 +22,13 @@ module chan_group_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #5 clk = !clk;
+  // The clock period is fixed at 8.695 ns and +period_ns is not read. With a delay known only at
+  // run time, Verilator 5.046 evaluates the partition's registers a second time in its active
+  // region, and its function inlining there widens int'() of a 4-bit argument from the wrong bit
+  // (the interleaver's branch offsets), so the bench would fail on correct RTL.
+  localparam real PERIOD_NS = 8.695;
+
+  always #(PERIOD_NS / 2.0) clk = !clk;
 
   // Ports
   logic        frame_sync;
@@ -92,6 +98,7 @@ module chan_group_tb;
   int pool_fault = 0;
   int packet_sets = 1;
   int extra_cycles = 0;
+  int burst_beats = 160;
   string test_name = "mixed";
   string case_folder = "tests/cases";
 
@@ -134,10 +141,14 @@ module chan_group_tb;
     end
   endtask
 
-  // Sender: one beat a cycle over the slots, each slot spending its own credits
+  // Sender: one beat a cycle over the slots, each slot spending its own credits. A forced beat
+  // goes out at once whatever the slot's credits, ahead of the other slots, and a beat that
+  // expects no credit back (one sent into a full FIFO) spends none.
   typedef struct packed {
     logic        sop;
     logic [31:0] data;
+    logic        forced;
+    logic        counted;
   } beat_t;
 
   beat_t beat_queue [4][$];
@@ -150,7 +161,18 @@ module chan_group_tb;
 
   task automatic queue_packets(input int slot, input int channel, input int first_beat, input int count);
     for (int k = first_beat; k < first_beat + count; k++) begin
-      beat_queue[slot].push_back('{sop: (k % PACKET_BEATS) == 0, data: packet_words[channel][k]});
+      beat_queue[slot].push_back('{sop: (k % PACKET_BEATS) == 0, data: packet_words[channel][k],
+                                   forced: 1'b0, counted: 1'b1});
+    end
+  endtask
+
+  task automatic queue_forced(input int slot, input int count, input bit counted, input bit next = 1'b0);
+    for (int k = 0; k < count; k++) begin
+      if (next) begin
+        beat_queue[slot].push_front('{sop: 1'b0, data: $urandom, forced: 1'b1, counted: counted});
+      end else begin
+        beat_queue[slot].push_back('{sop: 1'b0, data: $urandom, forced: 1'b1, counted: counted});
+      end
     end
   endtask
 
@@ -166,12 +188,20 @@ module chan_group_tb;
       end
     end
     chosen = -1;
+    for (int s = 0; s < 4; s++) begin
+      if (chosen < 0 && sender_live[s] && beat_queue[s].size() != 0 && beat_queue[s][0].forced) begin
+        chosen = s;
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       int s;
       s = (sender_turn + k) % 4;
       if (chosen < 0 && sender_live[s] && beat_queue[s].size() != 0 && (credits[s] > 0 || ignore_credits[s])) begin
         chosen = s;
       end
+    end
+    if (!rst_n) begin
+      chosen = -1;
     end
     if (chosen >= 0) begin
       beat_t beat;
@@ -180,8 +210,10 @@ module chan_group_tb;
       in_slot <= 2'(chosen);
       in_sop <= beat.sop;
       in_data <= beat.data;
-      credits[chosen]--;
-      beats_sent[chosen]++;
+      if (beat.counted) begin
+        credits[chosen]--;
+        beats_sent[chosen]++;
+      end
       sender_turn <= (chosen + 1) % 4;
     end else begin
       in_valid <= 1'b0;
@@ -220,55 +252,78 @@ module chan_group_tb;
     mem_req_credit = 1'b0;
   end
 
-  always @(posedge clk) begin
+  // The pool's landing FIFO and return path are reset with the partition
+  always @(posedge clk or negedge rst_n) begin
     logic served_read;
     logic [31:0] served_data;
     logic served;
     served = 1'b0;
     served_read = 1'b0;
     served_data = '0;
-    if (landing.size() != 0 && $urandom_range(99) >= stall_percent) begin
-      request_t head;
-      head = landing.pop_front();
-      served = 1'b1;
-      if (head.write) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (head.mask[lane]) begin
-            pool[head.addr][8 * lane +: 8] = head.data[8 * lane +: 8];
+    if (!rst_n) begin
+      landing.delete();
+      response_valid <= '0;
+      credit_line <= '0;
+      mem_rsp_valid <= 1'b0;
+      mem_req_credit <= 1'b0;
+    end else begin
+      if (landing.size() != 0 && $urandom_range(99) >= stall_percent) begin
+        request_t head;
+        head = landing.pop_front();
+        served = 1'b1;
+        if (head.write) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (head.mask[lane]) begin
+              pool[head.addr][8 * lane +: 8] = head.data[8 * lane +: 8];
+            end
           end
+        end else begin
+          served_read = 1'b1;
+          served_data = pool[head.addr];
+          if (pool_fault != 0 && (reads_served + 1) % pool_fault == 0) begin
+            served_data = served_data ^ 32'h0101_0101;
+          end
+          reads_served++;
         end
-      end else begin
-        served_read = 1'b1;
-        served_data = pool[head.addr];
-        if (pool_fault != 0 && (reads_served + 1) % pool_fault == 0) begin
-          served_data = served_data ^ 32'h0101_0101;
+      end
+      if (mem_req_valid) begin
+        landing.push_back('{write: mem_req_write, addr: mem_req_addr, mask: mem_req_mask, data: mem_req_wdata});
+        if (mem_req_write) begin
+          writes_issued++;
+          if (mem_req_mask == 4'd0) begin
+            fail("write with an empty byte mask");
+          end
+        end else begin
+          reads_issued++;
         end
-        reads_served++;
+        if (landing.size() > 4) begin
+          fail("landing FIFO overflow: request sent without a credit");
+        end
+      end
+      response_valid <= {response_valid[2:0], served_read};
+      response_data[0] <= served_data;
+      for (int k = 1; k < 4; k++) begin
+        response_data[k] <= response_data[k-1];
+      end
+      mem_rsp_valid <= response_valid[3];
+      mem_rsp_rdata <= response_valid[3] ? response_data[3] : 32'hDEAD_BEEF;
+      credit_line <= {credit_line[14:0], served};
+      mem_req_credit <= credit_line[credit_delay - 1];
+    end
+  end
+
+  // Outputs held low while the partition is in reset, from its first clock edge
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges > 0 && (in_credit != '0 || out_valid || mem_req_valid || cfg_rvalid)) begin
+        fail("an output is high during the reset");
       end
     end
-    if (mem_req_valid) begin
-      landing.push_back('{write: mem_req_write, addr: mem_req_addr, mask: mem_req_mask, data: mem_req_wdata});
-      if (mem_req_write) begin
-        writes_issued++;
-        if (mem_req_mask == 4'd0) begin
-          fail("write with an empty byte mask");
-        end
-      end else begin
-        reads_issued++;
-      end
-      if (landing.size() > 4) begin
-        fail("landing FIFO overflow: request sent without a credit");
-      end
-    end
-    response_valid <= {response_valid[2:0], served_read};
-    response_data[0] <= served_data;
-    for (int k = 1; k < 4; k++) begin
-      response_data[k] <= response_data[k-1];
-    end
-    mem_rsp_valid <= response_valid[3];
-    mem_rsp_rdata <= response_valid[3] ? response_data[3] : 32'hDEAD_BEEF;
-    credit_line <= {credit_line[14:0], served};
-    mem_req_credit <= credit_line[credit_delay - 1];
   end
 
   // Configuration access, one at a time
@@ -367,7 +422,7 @@ module chan_group_tb;
 
   // Slot control
   task automatic start_slot(input int slot, input int channel, input int order, input bit annex_c,
-                            input logic [31:0] step, input bit compare);
+                            input logic [31:0] step, input bit compare, input int mode_code = -1);
     int code;
     string step_text;
     case (order)
@@ -377,6 +432,9 @@ module chan_group_tb;
       128: code = 3;
       default: code = 4;
     endcase
+    if (mode_code >= 0) begin
+      code = mode_code;
+    end
     step_text = $sformatf("%08h", step);
     slot_case[slot] = $sformatf("ch%02d_q%0d_%s_%s", channel, order, annex_c ? "C" : "A", step_text.toupper());
     if (compare) begin
@@ -547,13 +605,193 @@ module chan_group_tb;
     $display("slot 0 %s after the rules: %0d samples compared", slot_case[0], checked[0]);
   endtask
 
+  // Core reset in mid-traffic. A read answer is on cfg_rvalid when the reset asserts, between
+  // two clock edges, and must fall at once. The first access after the release is answered and
+  // the slots start again from clean contexts.
+  task automatic run_reset();
+    int wait_cycles;
+
+    for (int s = 0; s < 4; s++) begin
+      start_slot(s, s, 16 << s, s[0], 32'hF79CB2DE >> s, 1'b0);
+      queue_packets(s, s, 0, 4 * PACKET_BEATS);
+    end
+    repeat (8_000) @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      if (last_output[s] < 0) begin
+        fail($sformatf("slot %0d gives no samples before the reset", s));
+      end
+    end
+
+    @(posedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr <= {2'd2, REG_STATUS};
+    @(posedge clk);
+    cfg_valid <= 1'b0;
+    @(posedge cfg_rvalid);
+    #(PERIOD_NS / 4.0);
+    for (int s = 0; s < 4; s++) begin
+      running[s] = 1'b0;
+      checking[s] = 1'b0;
+      sender_live[s] = 1'b0;
+      beat_queue[s].delete();
+      credits[s] = 0;
+    end
+    rst_n = 1'b0;
+    #(PERIOD_NS / 8.0);
+    if (cfg_rvalid || in_credit != '0 || out_valid || mem_req_valid) begin
+      fail($sformatf("outputs not cleared as the reset asserts: cfg_rvalid %b, in_credit %b, out_valid %b, mem_req_valid %b",
+                     cfg_rvalid, in_credit, out_valid, mem_req_valid));
+    end
+    repeat (32) @(posedge clk);
+
+    // Release on a clock edge, as the top's register does, with a read in the first cycle after it
+    rst_n <= 1'b1;
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr <= {2'd1, REG_STATUS};
+    @(posedge clk);
+    cfg_valid <= 1'b0;
+    wait_cycles = 0;
+    do begin
+      @(posedge clk);
+      wait_cycles++;
+    end while (!cfg_rvalid && wait_cycles < 5);
+    if (!cfg_rvalid) begin
+      fail("no answer to the first read after the reset");
+    end else if ((cfg_rdata & 32'h1F) !== 32'h02) begin
+      fail($sformatf("first read after the reset gives STATUS %h", cfg_rdata));
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      expect_register(s, REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after reset");
+      expect_register(s, REG_MODE, 32'hFFFF_FFFF, 32'd0, "MODE after reset");
+      expect_register(s, REG_STEP, 32'hFFFF_FFFF, 32'd0, "STEP after reset");
+      expect_register(s, REG_CHANNEL, 32'hFFFF_FFFF, 32'd0, "CHANNEL after reset");
+      expect_register(s, REG_STATUS, 32'hFFFF_FFFF, 32'h02, "STATUS after reset");
+      expect_register(s, REG_PAD, 32'hFFFF_FFFF, 32'd0, "PAD_COUNT after reset");
+      expect_register(s, REG_NULL, 32'hFFFF_FFFF, 32'd0, "NULL_COUNT after reset");
+      expect_register(s, REG_DISCARD, 32'hFFFF_FFFF, 32'd0, "DISCARD_COUNT after reset");
+    end
+
+    run_compared('{4, 9, 11, 6}, '{256, 256, 256, 32}, '{0, 1, 1, 0},
+                 '{32'h01000000, 32'hF0000000, 32'hF79CB2DE, 32'hF79CB2DE});
+  endtask
+
+  // A beat sent into a full FIFO, on every slot. The slots run slowly, so their FIFOs fill and
+  // stay full; the extra beat is dropped without a credit and sets the overflow flag.
+  task automatic run_fifo_full();
+    int quiet;
+    int back;
+
+    start_slot(0, 4, 256, 1'b0, 32'h01000000, 1'b1);
+    for (int s = 1; s < 4; s++) begin
+      start_slot(s, s, 256, 1'b0, 32'h01000000, 1'b0);
+    end
+    for (int s = 0; s < 4; s++) begin
+      queue_packets(s, s == 0 ? 4 : s, 0, 2 * PACKET_BEATS);
+    end
+    repeat (3_000) @(posedge clk);
+
+    for (int s = 0; s < 4; s++) begin
+      expect_register(s, REG_STATUS, 32'h11, 32'h01, "STATUS before the overflow");
+      quiet = 0;
+      while (quiet < 100) begin
+        @(posedge clk);
+        if (credits[s] == 0 && !in_credit[s]) begin
+          quiet++;
+        end else begin
+          quiet = 0;
+        end
+      end
+      back = credits_back[s];
+      queue_forced(s, 1, 1'b0, 1'b1);
+      repeat (20) @(posedge clk);
+      if (credits_back[s] != back) begin
+        fail($sformatf("slot %0d returned a credit for a beat dropped at a full FIFO", s));
+      end
+      expect_register(s, REG_STATUS, 32'h11, 32'h11, "STATUS after the overflow");
+    end
+
+    // The packets go on without the dropped beat
+    wait_checked();
+    $display("slot 0 %s with an overflow: %0d samples compared", slot_case[0], checked[0]);
+
+    // Disabled with full FIFOs, then started again
+    for (int s = 0; s < 4; s++) begin
+      stop_slot(s);
+    end
+    run_compared('{0, 1, 2, 3}, '{16, 32, 64, 128}, '{0, 1, 0, 1},
+                 '{32'hF79CB2DE, 32'hC0000000, 32'h80000000, 32'h55555555});
+  endtask
+
+  // MODE codes 5 to 7, which the top refuses, read back as written and map as 256-QAM
+  task automatic run_orders();
+    int          channel [4] = '{0, 9, 11, 4};
+    bit          annex_c [4] = '{0, 1, 1, 0};
+    logic [31:0] step [4] = '{32'hF79CB2DE, 32'hF0000000, 32'hF79CB2DE, 32'h01000000};
+
+    for (int s = 0; s < 4; s++) begin
+      start_slot(s, channel[s], 256, annex_c[s], step[s], 1'b1, 4 + s);
+      expect_register(s, REG_MODE, 32'hFFFF_FFFF, {27'd0, annex_c[s], 1'b0, 3'(4 + s)}, "MODE");
+      queue_packets(s, channel[s], 0, CHANNEL_BEATS);
+    end
+    wait_checked();
+    for (int s = 0; s < 4; s++) begin
+      expect_register(s, REG_STATUS, 32'h1F, 32'h05, "STATUS");
+      $display("slot %0d %s with code %0d: %0d samples compared", s, slot_case[s], 4 + s, checked[s]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      stop_slot(s);
+    end
+  endtask
+
+  // A packet that runs on past 47 beats, one beat every cycle. Every extra beat is discarded as
+  // it arrives while the slot still pops the packet's last beats, so credits fall due faster
+  // than the one pulse a cycle that returns them, and none may be lost.
+  task automatic run_discards();
+    int channel [4] = '{0, 5, 10, 11};
+    int waited;
+
+    for (int s = 0; s < 4; s++) begin
+      start_slot(s, channel[s], 256, 1'b0, 32'hF79CB2DE, 1'b1);
+      queue_packets(s, channel[s], 0, (s + 2) * PACKET_BEATS);
+      queue_forced(s, burst_beats, 1'b1);
+      queue_packets(s, channel[s], (s + 2) * PACKET_BEATS, CHANNEL_BEATS - (s + 2) * PACKET_BEATS);
+    end
+    wait_checked();
+
+    // Every beat sent comes back as one credit once the sender is done
+    waited = 0;
+    while (waited < 100_000 && (beat_queue[0].size() + beat_queue[1].size() + beat_queue[2].size()
+                                + beat_queue[3].size()) != 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (1_000) @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      if (credits[s] != 4 || credits_back[s] != beats_sent[s]) begin
+        fail($sformatf("slot %0d: %0d beats sent, %0d credits back, %0d held", s, beats_sent[s],
+                       credits_back[s], credits[s]));
+      end
+      expect_register(s, REG_DISCARD, 32'hFFFF, 32'(burst_beats), "DISCARD_COUNT after the long packet");
+      expect_register(s, REG_PAD, 32'hFFFF, 32'd0, "PAD_COUNT after the long packet");
+      expect_register(s, REG_STATUS, 32'h1F, 32'h05, "STATUS");
+      $display("slot %0d %s with %0d beats discarded: %0d samples compared", s, slot_case[s],
+               burst_beats, checked[s]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      stop_slot(s);
+    end
+  endtask
+
   // Sequence
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    // Run: mixed, workload or rules
+    // Run: mixed, workload, rules, reset, fifo_full, orders or discards
     void'($value$plusargs("test=%s", test_name));
     // Pool stall in percent of cycles, and cycles from a pop to its credit pulse
     void'($value$plusargs("stall=%d", stall_percent));
@@ -569,6 +807,8 @@ module chan_group_tb;
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("packet_sets=%d", packet_sets));
     void'($value$plusargs("extra=%d", extra_cycles));
+    // Extra beats of the long packets
+    void'($value$plusargs("burst=%d", burst_beats));
     load_packets();
     for (int s = 0; s < 4; s++) begin
       credits[s] = 0;
@@ -594,10 +834,14 @@ module chan_group_tb;
     end
 
     case (test_name)
-      "mixed":    run_mixed();
-      "workload": run_workload();
-      "rules":    run_rules();
-      default:    fail({"unknown test ", test_name});
+      "mixed":     run_mixed();
+      "workload":  run_workload();
+      "rules":     run_rules();
+      "reset":     run_reset();
+      "fifo_full": run_fifo_full();
+      "orders":    run_orders();
+      "discards":  run_discards();
+      default:     fail({"unknown test ", test_name});
     endcase
 
     $display("reads %0d, writes %0d, cycles %0d", reads_issued, writes_issued, cycle);
