@@ -110,9 +110,9 @@ snowbell-cts:
 snowbell-grt:
 	$(SNOWBELL) grt
 
-# The top's detailed route runs on ROUTE_CORES threads (its record's runs used fourteen); the
-# router's result depends on the thread count, so the count is fixed here.
-ROUTE_CORES := 14
+# The top's detailed route runs on ROUTE_CORES threads; the router's result depends on the
+# thread count, so the count is fixed here.
+ROUTE_CORES := 12
 snowbell-route:
 	$(ORFS_ROUTE) DESIGN_CONFIG=flow/snowbell/config.mk route
 
@@ -168,16 +168,20 @@ snowbell-stage-report:
 
 # Checks
 # Every level's flow settings are checked. Those named in PLACED_LEVELS are checked on their
-# database of stage CHECK_STAGE too.
+# database of stage CHECK_STAGE too. TOP_CHECK_DB names another database for the top, such as
+# one of a FLOW_VARIANT run (make check-floorplan PLACED_LEVELS=snowbell
+# TOP_CHECK_DB=build/flow/results/ihp-sg13g2/snowbell/a/2_floorplan.odb).
 CHECK_FLOORPLAN = openroad -exit -python scripts/check_floorplan.py
 PLACED_LEVELS ?= chan_group snowbell
 CHECK_STAGE ?= 3_place
+TOP_CHECK_DB ?= $(SNOWBELL_RESULTS)/$(CHECK_STAGE).odb
 
 check-floorplan:
 	@status=0; \
 	for level in chan_group snowbell; do \
 	  database=; \
 	  case " $(PLACED_LEVELS) " in *" $$level "*) database=$(FLOW_BUILD)/results/ihp-sg13g2/$$level/base/$(CHECK_STAGE).odb;; esac; \
+	  if [ $$level = snowbell ] && [ -n "$$database" ]; then database=$(TOP_CHECK_DB); fi; \
 	  $(CHECK_FLOORPLAN) $$level flow/$$level/config.mk $$database || status=1; \
 	done; \
 	exit $$status
@@ -203,6 +207,20 @@ check-floorplan-selftest: $(CHAN_GROUP_RESULTS)/3_3_place_gp.odb
 
 $(CHAN_GROUP_RESULTS)/3_3_place_gp.odb:
 	$(CHAN_GROUP) $@
+
+# The top's check must fail on a copy of its floorplan with bank 0 turned to face east and bank 5
+# moved 40 um east, out of its column. SNOWBELL_RESULTS can name a FLOW_VARIANT run's folder.
+.PHONY: check-floorplan-selftest-top
+check-floorplan-selftest-top: $(SNOWBELL_RESULTS)/2_floorplan.odb
+	mkdir -p $(SELFTEST)
+	FAULT_SOURCE=$< FAULT_OUTPUT=$(SELFTEST)/snowbell_faulty.odb openroad -no_init -exit flow/snowbell/floorplan_faults.tcl \
+	  > $(SELFTEST)/snowbell_faults.log 2>&1 || (cat $(SELFTEST)/snowbell_faults.log; exit 1)
+	if $(CHECK_FLOORPLAN) snowbell flow/snowbell/config.mk $(SELFTEST)/snowbell_faulty.odb > $(SELFTEST)/snowbell_check.log 2>&1; then \
+	  echo "check_floorplan passed a faulty top"; exit 1; fi
+	grep "^FAIL" $(SELFTEST)/snowbell_check.log
+	grep -q "bank 0 has its pins facing east, not west" $(SELFTEST)/snowbell_check.log
+	grep -q "bank 5 is out of line with the east column" $(SELFTEST)/snowbell_check.log
+	@echo "check_floorplan failed on the planted faults of the top, as it must"
 
 # CI: chan_group through global placement, then its constraints, macros and supplies
 ci-flow:
@@ -267,6 +285,12 @@ pool-report:
 	  || (tail -n 20 $(SNOWBELL_LOGS)/pool_report.log; exit 1)
 	sed -n '/^Pool stages/,$$p' $(SNOWBELL_LOGS)/pool_report.log
 
+cut-report:
+	RESULTS_DIR=$(SNOWBELL_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
+	  $(OPENROAD) flow/snowbell/report_cuts.tcl > $(SNOWBELL_LOGS)/cut_report.log 2>&1 \
+	  || (tail -n 20 $(SNOWBELL_LOGS)/cut_report.log; exit 1)
+	sed -n '/^Cut lines/,$$p' $(SNOWBELL_LOGS)/cut_report.log
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports
 
@@ -301,6 +325,7 @@ ci-unit-chan_group:
 
 ci-pool:
 	bash tests/pool/run.sh
+	sh tests/pool/selftest.sh
 
 ci-fourstate:
 	$(MAKE) --no-print-directory fourstate
@@ -315,7 +340,7 @@ ci-signoff-chan_group:
 # Whole build and sign-off
 # Every level from RTL to GDS, the partition's views from its final database, then the sign-off
 # command at both levels and the project's own checks. It takes hours and runs outside CI.
-SIGNOFF_STEPS := signoff-chan_group signoff-snowbell check-floorplan scan-shift fourstate \
+SIGNOFF_STEPS := signoff-chan_group signoff-snowbell check-floorplan check-floorplan-selftest-top scan-shift fourstate \
   tm2-spacing current-density flat-timing
 
 .PHONY: signoff build-all signoff-checks $(SIGNOFF_STEPS)
@@ -329,7 +354,7 @@ build-all:
 	$(MAKE) --no-print-directory chan_group-final chan_group-fill
 	$(MAKE) --no-print-directory chan_group-views VIEW_SOURCE=6_final
 	$(MAKE) --no-print-directory snowbell-synth
-	$(MAKE) --no-print-directory snowbell-place snowbell-cts snowbell-grt snowbell-route
+	$(MAKE) --no-print-directory snowbell-place snowbell-cts snowbell-grt snowbell-route snowbell-eco
 	$(MAKE) --no-print-directory snowbell-final snowbell-fill
 	$(MAKE) --no-print-directory handoff
 

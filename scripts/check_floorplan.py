@@ -15,16 +15,21 @@ UTILIZATION_TOLERANCE = 1.0
 PLACED_UTILIZATION_HEADROOM = 12.0
 TOP_ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-PARTITION_ASPECT_RANGE = (0.85, 1.15)
+PARTITION_ASPECT_RANGE = (0.85, 1.2)
 PLAIN_CHANNEL_MAX = 35.0
-BANK_COLUMN_GAP_MIN = 140.0
-CHANNEL_ALIGNMENT = 2.0
+LANE_MIN = 250.0
+BANK_BACK_GAP_MAX = 10.0
+BANK_CENTRING = 1.0
+CORRIDOR_MIN = 150.0
+NORTH_STRIP_MIN = 50.0
+# Keep-out round a bank: six sites at its sides, one row above and below
+BANK_HALO = (6 * 0.48, 3.78)
+PLACE_TOLERANCE = 0.01
 TM2_WIDE = 5.0
 TM2_SPACING = 5.0
 TM2_PARALLEL_RUN = 50.0
 BANK_MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-BANK_WIDTH = 416.64
-BANK_HEIGHT = 191.34
+BANK_DEPTH = 191.34
 PARTITION_CONFIG = "flow/chan_group/config.mk"
 PARTITION_PINS = 245
 PARTITION_PIN_PITCH = 0.84
@@ -264,7 +269,7 @@ def check_snowbell_settings(settings, report):
     report.check(die[0] <= core[0] < core[2] <= die[2] and die[1] <= core[1] < core[3] <= die[3],
                  "CORE_AREA is not inside DIE_AREA")
 
-    # Partitions in the corners of the core, banks in the pool column between them
+    # Partitions in the corners of the core, bank columns back to back in the pool between them
     partition = read_settings(PARTITION_CONFIG)
     partition_die = outline(partition, "DIE_AREA")
     partition_width = partition_die[2] - partition_die[0]
@@ -273,20 +278,32 @@ def check_snowbell_settings(settings, report):
     report.note(f"plain channel {channel:.2f} um")
     report.check(0 <= channel <= PLAIN_CHANNEL_MAX, f"plain channel between partitions would be {channel:.2f} um")
     pool = core[2] - core[0] - 2 * partition_width
-    gap = pool - 2 * BANK_WIDTH - 2 * float(settings["BANK_SIDE_CLEARANCE"])
-    report.note(f"pool column {pool:.2f} um, gap between bank columns {gap:.2f} um")
-    report.check(gap >= BANK_COLUMN_GAP_MIN, f"gap between bank columns would be {gap:.2f} um")
+    lane = (pool - float(settings["BANK_BACK_GAP"])) / 2 - BANK_DEPTH
+    report.note(f"pool column {pool:.2f} um, lanes {lane:.2f} um")
+    report.check(lane >= LANE_MIN, f"lanes beside the bank columns would be {lane:.2f} um, at least {LANE_MIN} needed")
     report.check((NORTH_PINS - 1) * float(settings["NORTH_PIN_PITCH"]) <= pool, "north pins do not fit over the pool")
-
-    # Bank rows of channels N and S inside the core
-    pin_height = float(partition["PIN_HEIGHT"])
-    bank_channel = float(settings["CHANNEL_HEIGHT"])
-    lowest = core[1] + pin_height - bank_channel / 2 - BANK_HEIGHT
-    highest = core[3] - partition_height + pin_height + bank_channel / 2 + BANK_HEIGHT
-    report.check(lowest >= core[1] and highest <= core[3], "bank rows would leave the core")
-    report.check(bank_channel >= (PARTITION_PINS - 1) * PARTITION_PIN_PITCH,
-                 f"CHANNEL_HEIGHT {bank_channel} is shorter than the partition's pin span")
     check_routing_settings(settings, report, "TopMetal1")
+
+
+def bank_pin_edge(block, inst):
+    """Edge of a placed bank nearest the middle of its address pins, and the distance to it."""
+    centres = []
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getName().startswith("A_ADDR"):
+            box = iterm.getBBox()
+            centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    x = sum(centre[0] for centre in centres) / len(centres)
+    y = sum(centre[1] for centre in centres) / len(centres)
+    bank = inst.getBBox()
+    distances = {"west": x - bank.xMin(), "east": bank.xMax() - x, "south": y - bank.yMin(), "north": bank.yMax() - y}
+    edge = min(distances, key=distances.get)
+    return edge, microns(block, distances[edge])
+
+
+def median(values):
+    ordered = sorted(values)
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
 
 
 def check_snowbell(block, settings, report):
@@ -314,62 +331,101 @@ def check_snowbell(block, settings, report):
     bank_area = sum(box_area(block, inst.getBBox()) for inst in banks.values())
     check_utilization(block, report, TOP_UTILIZATION, bank_area, excluded)
 
-    # Partitions: 0 and 2 west in R0, 1 and 3 east in MY, 0 and 1 north
-    for number, inst in groups.items():
-        expected = "R0" if number in (0, 2) else "MY"
-        report.check(inst.getOrient() == expected, f"u_group{number} is {inst.getOrient()}, not {expected}")
+    # Partitions: 0 and 2 in the west corners in R0, 1 and 3 in the east corners in MY
     box = {number: inst.getBBox() for number, inst in groups.items()}
-    bank_boxes = [inst.getBBox() for inst in banks.values()]
-    pool_left = min(bank.xMin() for bank in bank_boxes)
-    pool_right = max(bank.xMax() for bank in bank_boxes)
-    report.check(box[0].xMax() <= pool_left and box[2].xMax() <= pool_left, "groups 0 and 2 are not west of the pool")
-    report.check(box[1].xMin() >= pool_right and box[3].xMin() >= pool_right, "groups 1 and 3 are not east of the pool")
+    corners = {0: ("north-west", "R0"), 1: ("north-east", "MY"), 2: ("south-west", "R0"), 3: ("south-east", "MY")}
+    for number, (corner, expected) in corners.items():
+        report.check(groups[number].getOrient() == expected, f"u_group{number} is {groups[number].getOrient()}, not {expected}")
+        edge_x = box[number].xMin() - core.xMin() if "west" in corner else core.xMax() - box[number].xMax()
+        edge_y = core.yMax() - box[number].yMax() if "north" in corner else box[number].yMin() - core.yMin()
+        report.check(max(abs(microns(block, edge_x)), abs(microns(block, edge_y))) <= PLACE_TOLERANCE,
+                     f"u_group{number} is not in the {corner} corner of the core")
     for north, south in ((0, 2), (1, 3)):
         channel = microns(block, box[north].yMin() - box[south].yMax())
         report.note(f"channel between groups {north} and {south}: {channel:.2f} um")
         report.check(0 <= channel <= PLAIN_CHANNEL_MAX, f"channel between groups {north} and {south} is {channel:.2f} um")
-    report.check(box[0].yMin() == box[1].yMin() and box[2].yMin() == box[3].yMin(), "partitions of a row differ in height")
+    pool_left, pool_right = box[0].xMax(), box[1].xMin()
+    channel_low = microns(block, min(box[2].yMax(), box[3].yMax()))
+    channel_high = microns(block, max(box[0].yMin(), box[1].yMin()))
 
-    # Partition pin height, the same in every copy
-    master = groups[0].getMaster()
-    heights = []
-    for mterm in master.getMTerms():
-        if mterm.getSigType() == "SIGNAL":
-            bbox = mterm.getBBox()
-            heights.append(microns(block, (bbox.yMin() + bbox.yMax()) / 2))
-    pin_height = sum(heights) / len(heights)
-
-    # Banks: bit 11 the channel, bit 10 the row (R0 above, MX below), bit 9 the column
+    # Bank columns: 0 to 3 west with their pins facing west, 4 to 7 east facing east, each in
+    # order from north to south and standing on the core's south edge
     bank_box = {number: inst.getBBox() for number, inst in banks.items()}
-    for number, inst in banks.items():
-        expected = "MX" if (number >> 1) & 1 else "R0"
-        report.check(inst.getOrient() == expected, f"bank {number} is {inst.getOrient()}, not {expected}")
-        west = (number & 1) == 0
-        other = bank_box[number ^ 1]
-        report.check((bank_box[number].xMax() <= other.xMin()) == west, f"bank {number} is in the wrong column")
-    gap = microns(block, bank_box[1].xMin() - bank_box[0].xMax())
-    report.note(f"gap between bank columns {gap:.2f} um")
-    report.check(gap >= BANK_COLUMN_GAP_MIN, f"gap between bank columns is {gap:.2f} um")
-    for channel, (upper, lower), group in (("N", (0, 2), 0), ("S", (4, 6), 2)):
-        middle = microns(block, (bank_box[upper].yMin() + bank_box[lower].yMax()) / 2)
-        pins = microns(block, box[group].yMin()) + pin_height
-        report.note(f"channel {channel} at {middle:.2f} um, pins of group {group} at {pins:.2f} um")
-        report.check(abs(middle - pins) <= CHANNEL_ALIGNMENT, f"channel {channel} misses the pins of group {group}")
+    columns = {}
+    for side, numbers in (("west", (0, 1, 2, 3)), ("east", (4, 5, 6, 7))):
+        column = median(microns(block, bank_box[number].xMin()) for number in numbers)
+        columns[side] = (column, median(microns(block, bank_box[number].xMax()) for number in numbers))
+        for number in numbers:
+            x = microns(block, bank_box[number].xMin())
+            report.check(abs(x - column) <= PLACE_TOLERANCE,
+                         f"bank {number} is out of line with the {side} column (x {x:.2f} um, column at {column:.2f} um)")
+            edge, distance = bank_pin_edge(block, banks[number])
+            report.check(edge == side, f"bank {number} has its pins facing {edge}, not {side}")
+            report.check(edge != side or distance <= 1.0, f"bank {number} has its pins {distance:.2f} um inside its {side} edge")
+        for upper, lower in zip(numbers, numbers[1:]):
+            report.check(bank_box[upper].yMin() >= bank_box[lower].yMax(), f"bank {upper} is not north of bank {lower}")
+        report.check(abs(microns(block, bank_box[numbers[-1]].yMin() - core.yMin())) <= PLACE_TOLERANCE,
+                     f"bank {numbers[-1]} is not on the core's south edge")
 
-    # Keep-outs: no cell in a bank's halo or on a partition
+    # Back to back in the middle of the pool, with a lane on either side
+    west_left, west_right = columns["west"]
+    east_left, east_right = columns["east"]
+    gap = east_left - west_right
+    offset = (west_left + east_right) / 2 - microns(block, pool_left + pool_right) / 2
+    report.note(f"bank columns {west_left:.2f} to {east_right:.2f} um, {gap:.2f} um apart, "
+                f"{offset:+.2f} um off the middle of the pool")
+    report.check(0 <= gap <= BANK_BACK_GAP_MAX, f"bank columns are {gap:.2f} um apart, not back to back")
+    report.check(abs(offset) <= BANK_CENTRING, f"bank columns are {offset:+.2f} um off the middle of the pool")
+    lanes = {"west": min(microns(block, bank_box[number].xMin() - pool_left) for number in range(4)),
+             "east": min(microns(block, pool_right - bank_box[number].xMax()) for number in range(4, 8))}
+    report.note(f"lanes {lanes['west']:.2f} and {lanes['east']:.2f} um")
+    for side, lane in lanes.items():
+        report.check(lane >= LANE_MIN, f"{side} lane is {lane:.2f} um, at least {LANE_MIN} needed")
+
+    # Corridor between the bank pairs at the level of the plain channels, north strip above them
+    for north, south in ((1, 2), (5, 6)):
+        low, high = microns(block, bank_box[south].yMax()), microns(block, bank_box[north].yMin())
+        report.note(f"corridor between banks {north} and {south}: {low:.2f} to {high:.2f} um ({high - low:.2f} um), "
+                    f"plain channels {channel_low:.2f} to {channel_high:.2f} um")
+        report.check(high - low >= CORRIDOR_MIN,
+                     f"corridor between banks {north} and {south} is {high - low:.2f} um, at least {CORRIDOR_MIN} needed")
+        report.check(low <= channel_low and high >= channel_high,
+                     f"corridor between banks {north} and {south} does not span the plain channels")
+    for number in (0, 4):
+        strip = microns(block, core.yMax() - bank_box[number].yMax())
+        report.note(f"north strip above bank {number}: {strip:.2f} um")
+        report.check(strip >= NORTH_STRIP_MIN, f"north strip above bank {number} is {strip:.2f} um, at least {NORTH_STRIP_MIN} needed")
+
+    # Keep-outs round every bank and along the pool's sides, and no cell in them or on a macro
     blockages = [blockage.getBBox() for blockage in block.getBlockages()]
-    intruders = 0
-    for inst in standard_cells(block):
-        cell = inst.getBBox()
-        if any(overlap(cell, macro.getBBox()) for macro in list(banks.values()) + list(groups.values())):
-            intruders += 1
-        elif any(overlap(cell, blockage) for blockage in blockages):
-            intruders += 1
-    for number, inst in banks.items():
-        covered = any(blockage.xMin() < inst.getBBox().xMin() and blockage.xMax() > inst.getBBox().xMax()
-                      for blockage in blockages)
-        report.check(covered, f"bank {number} has no keep-out")
-    report.check(intruders == 0, f"{intruders} cells in keep-outs or on macros")
+    dbu = block.getDbUnitsPerMicron()
+    halo_x, halo_y = (round(value * dbu) for value in BANK_HALO)
+    for number, bank in bank_box.items():
+        covered = any(keepout.xMin() <= bank.xMin() - halo_x and keepout.xMax() >= bank.xMax() + halo_x and
+                      keepout.yMin() <= bank.yMin() - halo_y and keepout.yMax() >= bank.yMax() + halo_y
+                      for keepout in blockages)
+        report.check(covered, f"bank {number} has no keep-out round it")
+    side_strip = round(float(settings["POOL_SIDE_KEEPOUT"]) * dbu)
+    for side, (left, right) in (("west", (pool_left, pool_left + side_strip)), ("east", (pool_right - side_strip, pool_right))):
+        covered = any(keepout.xMin() <= left and keepout.xMax() >= right and
+                      keepout.yMin() <= core.yMin() and keepout.yMax() >= core.yMax() for keepout in blockages)
+        report.check(covered, f"no keep-out along the {side} side of the pool")
+
+    # A floorplan database holds its tie cells at their first place, often on a keep-out, and
+    # the rest unplaced, so its cells are counted only once most are placed.
+    cells = standard_cells(block)
+    unplaced = sum(1 for inst in cells if not inst.isPlaced())
+    if unplaced > len(cells) / 2:
+        report.note(f"{unplaced} of {len(cells)} cells not placed yet, keep-outs not checked for cells")
+    else:
+        report.check(unplaced == 0, f"{unplaced} cells not placed")
+        macros = [inst.getBBox() for inst in list(banks.values()) + list(groups.values())]
+        intruders = 0
+        for inst in cells:
+            cell = inst.getBBox()
+            if any(overlap(cell, macro) for macro in macros) or any(overlap(cell, keepout) for keepout in blockages):
+                intruders += 1
+        report.check(intruders == 0, f"{intruders} cells in keep-outs or on macros")
 
     # Pins
     ports = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
@@ -383,8 +439,10 @@ def check_snowbell(block, settings, report):
         steps = {round(b - a, 3) for a, b in zip(xs, xs[1:])}
         report.check(all(abs(place[1] - height) < 1.0 for place in north), "north pins off the north edge")
         report.check(len(steps) == 1 and min(steps) > 0, f"north pins not in order at one pitch: steps {sorted(steps)[:4]}")
-        report.check(xs[0] >= microns(block, box[0].xMax()) and xs[-1] <= microns(block, box[1].xMin()),
-                     "north pins are not over the pool")
+        report.note(f"north pins from {xs[0]:.2f} to {xs[-1]:.2f} um, pool column {microns(block, pool_left):.2f} "
+                    f"to {microns(block, pool_right):.2f} um")
+        report.check(xs[0] >= microns(block, pool_left) and xs[-1] <= microns(block, pool_right),
+                     "north pins are not over the pool column")
     mouth_low, mouth_high = microns(block, box[2].yMax()), microns(block, box[0].yMin())
     for name, place in places.items():
         if place is None or name in NORTH_ORDER:

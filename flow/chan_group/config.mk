@@ -8,10 +8,10 @@ export SDC_FILE = constraints/chan_group/flow.sdc
 export LEVEL_SDC = constraints/chan_group/flow.sdc
 
 # Outline (flow/common/outline.py)
-# Cell area after scan replacement over core area is 58%. The height is the lowest whose top
-# still holds the bank pool, see runs/top_utilization.rst.
-export DIE_AREA = 0 0 1103.52 986.58
-export CORE_AREA = 5.28 7.56 1098.24 979.02
+# Cell area after scan replacement over core area is 58%. The height, in whole rows, is the one
+# that brings the top nearest 52%.
+export DIE_AREA = 0 0 1125.12 967.68
+export CORE_AREA = 5.28 7.56 1119.84 960.12
 
 # Floorplan: pins and power grid
 export FOOTPRINT_TCL = flow/chan_group/floorplan.tcl

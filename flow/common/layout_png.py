@@ -102,7 +102,11 @@ for name, box in macros:
     for pattern, text in MACRO_LABELS:
         found = pattern.search(name)
         if found:
-            label(ink_layer, text.format(found.groups()[-1]), box.center())
+            string = text.format(found.groups()[-1])
+            # A turned bank is too narrow for its name, so it carries the number alone
+            if len(string) * text_height / dbu > box.width():
+                string = found.groups()[-1]
+            label(ink_layer, string, box.center())
             break
 
 congestion_layers = []

@@ -49,37 +49,8 @@ detailed_placement
 check_placement
 
 # Layer adjustments for global routing
-# Over a bank only TopMetal1 runs north, and the bank rows between the channels and the central
-# band carry about 600 nets each. With the placement's adjustments TopMetal1 gives two tracks a
-# gcell there and the route overflowed; at no adjustment it gives three, and Metal2 and Metal4
-# in the gap between the bank columns give the rest.
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# Gap rows
-# The cells placed in the gap between the bank columns take part of its Metal2 and Metal4 for
-# their pin access, which the layer adjustments do not see. GAP_ROUTE_ADJUSTMENTS (layer and
-# fraction pairs) lowers the capacity of the gap at the bank rows listed in GAP_ROUTE_ROWS.
-if {[info exists ::env(GAP_ROUTE_ROWS)] && [info exists ::env(GAP_ROUTE_ADJUSTMENTS)]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set bank_boxes [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(BANK_MACRO) && [regexp {u_bank(\d+)} [$inst getName] -> number]} {
-      dict set bank_boxes $number [$inst getBBox]
-    }
-  }
-  foreach gap_row $::env(GAP_ROUTE_ROWS) {
-    set west_box [dict get $bank_boxes [expr {2 * ($gap_row - 1)}]]
-    set east_box [dict get $bank_boxes [expr {2 * ($gap_row - 1) + 1}]]
-    set region [list [expr {double([$west_box xMax]) / $dbu}] [expr {double([$west_box yMin]) / $dbu}] \
-                     [expr {double([$east_box xMin]) / $dbu}] [expr {double([$west_box yMax]) / $dbu}]]
-    foreach {layer adjustment} $::env(GAP_ROUTE_ADJUSTMENTS) {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-    }
-    puts "eco: gap of bank row $gap_row ([join $region { }]) adjusted: $::env(GAP_ROUTE_ADJUSTMENTS)"
-  }
 }
 
 # Clock nets without their non-default rule

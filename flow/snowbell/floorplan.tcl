@@ -67,81 +67,75 @@ foreach {number x y orient} [list 0 $core_left $north_y R0 1 $east_x $north_y MY
 set pool_left [expr {$core_left + $partition_width}]
 set pool_right [expr {$core_right - $partition_width}]
 
-# Bank pool
-# Word address bits 11:9 select the bank. Bit 11 picks the channel (banks 0 to 3 on channel N at
-# the pins of groups 0 and 1, banks 4 to 7 on channel S at groups 2 and 3), bit 10 the row above
-# (R0, pins down) or below (MX, pins up) the channel, bit 9 the west or east column.
+# Bank columns
+# The banks are turned to stand 191.34 um wide, back to back in the middle of the pool: banks 0
+# to 3 in the west column with their pins facing west (R270), banks 4 to 7 in the east column
+# facing east (R90). Each column holds one 4:1 return group, and its lane lies between it and the
+# partitions on its side. The south pair stands on the core's south edge, the north pair above
+# a corridor at the level of the plain channels, and the north strip takes the rest.
 set bank_master [[dict get $banks 0] getMaster]
-set bank_width [microns [$bank_master getWidth]]
-set bank_height [microns [$bank_master getHeight]]
-set channel_height $::env(CHANNEL_HEIGHT)
+set bank_length [microns [$bank_master getWidth]]
+set bank_depth [microns [$bank_master getHeight]]
 set site 0.48
 set row 3.78
-set west_column [expr {$pool_left + $::env(BANK_SIDE_CLEARANCE)}]
-set east_column [expr {$pool_right - $::env(BANK_SIDE_CLEARANCE) - $bank_width}]
-set column_gap [expr {$east_column - $west_column - $bank_width}]
-if {$column_gap < 140.0} {
-  error "floorplan: gap between bank columns is [format %.2f $column_gap] um"
+set halo_x [expr {6 * $site}]
+set halo_y $row
+set pool_middle [expr {($pool_left + $pool_right) / 2.0}]
+set west_x [expr {$core_left + round(($pool_middle - $::env(BANK_BACK_GAP) / 2.0 - $bank_depth - $core_left) / $site) * $site}]
+set east_x [expr {$core_left + round(($pool_middle + $::env(BANK_BACK_GAP) / 2.0 - $core_left) / $site) * $site}]
+set lane [expr {$west_x - $pool_left}]
+if {$lane < 250.0 || $pool_right - $east_x - $bank_depth < 250.0} {
+  error "floorplan: lanes of [format %.2f $lane] and [format %.2f [expr {$pool_right - $east_x - $bank_depth}]] um"
 }
-set channel_y [list [expr {$north_y + $pin_height}] [expr {$south_y + $pin_height}]]
+
+proc row_above {y} {
+  upvar core_bottom core_bottom row row
+  return [expr {$core_bottom + ceil(($y - $core_bottom) / $row - 1e-6) * $row}]
+}
+set stack_gap [expr {2 * $halo_y}]
+set bank_y [dict create]
+dict set bank_y 3 $core_bottom
+dict set bank_y 2 [row_above [expr {$core_bottom + $bank_length + $stack_gap}]]
+set corridor_bottom [expr {[dict get $bank_y 2] + $bank_length}]
+dict set bank_y 1 [row_above [expr {$corridor_bottom + $::env(CORRIDOR_HEIGHT)}]]
+dict set bank_y 0 [row_above [expr {[dict get $bank_y 1] + $bank_length + $stack_gap}]]
+set corridor_top [dict get $bank_y 1]
+set strip_bottom [expr {[dict get $bank_y 0] + $bank_length}]
+if {$core_top - $strip_bottom < 50.0} {
+  error "floorplan: north strip of [format %.2f [expr {$core_top - $strip_bottom}]] um"
+}
 
 foreach number [lsort -integer [dict keys $banks]] {
-  set channel [lindex $channel_y [expr {$number >> 2}]]
-  if {($number >> 1) & 1} {
-    set y [expr {$channel - $channel_height / 2 - $bank_height}]
-    set orient MX
-  } else {
-    set y [expr {$channel + $channel_height / 2}]
-    set orient R0
-  }
-  set x [expr {($number & 1) ? $east_column : $west_column}]
-  set x [expr {$core_left + round(($x - $core_left) / $site) * $site}]
-  set y [expr {$core_bottom + round(($y - $core_bottom) / $row) * $row}]
   set inst [dict get $banks $number]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  if {$number < 4} {
+    place_macro -macro_name [$inst getName] -location [list $west_x [dict get $bank_y $number]] -orientation R270
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $east_x [dict get $bank_y [expr {$number - 4}]]] -orientation R90
+  }
   $inst setPlacementStatus FIRM
 }
 
 # Keep-outs
-# One row above and below each bank and six sites at its sides stay free of cells, and so do
-# strips along the pool's west and east sides, full height, where the partitions' pins are reached on Metal3.
-set halo_x [expr {6 * $site}]
-set halo_y $row
+# One row above and below each bank and six sites at its sides stay free of cells, which also
+# closes the gap between the two columns, and so do strips along the pool's west and east sides,
+# full height, where the partitions' pins are reached on Metal3.
 dict for {number inst} $banks {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
     [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]
 }
+odb::dbBlockage_create $block [expr {round(($west_x + $bank_depth) * $dbu)}] [$core yMin] \
+  [expr {round($east_x * $dbu)}] [$core yMax]
 set strip $::env(POOL_SIDE_KEEPOUT)
 foreach {left right} [list $pool_left [expr {$pool_left + $strip}] [expr {$pool_right - $strip}] $pool_right] {
   odb::dbBlockage_create $block [expr {round($left * $dbu)}] [$core yMin] [expr {round($right * $dbu)}] [$core yMax]
 }
 
-# Gap rows
-# Between the bank columns at bank rows 2 and 3 (banks 2 and 3, banks 4 and 5) every net between
-# the central band and a bank channel crosses on Metal2, Metal4 and TopMetal1 (specification,
-# routing across the bank rows). Cells placed there take Metal2 for their pin access beside
-# about 700 crossing nets; GAP_KEEPOUT_ROWS lists the rows whose gap stays free of cells, or, with
-# GAP_MAX_DENSITY (percent), whose gap the global placer fills to at most that density (a partial
-# placement blockage).
-if {[info exists ::env(GAP_KEEPOUT_ROWS)]} {
-  foreach gap_row $::env(GAP_KEEPOUT_ROWS) {
-    set west_box [[dict get $banks [expr {2 * ($gap_row - 1)}]] getBBox]
-    set east_box [[dict get $banks [expr {2 * ($gap_row - 1) + 1}]] getBBox]
-    set gap_blockage [odb::dbBlockage_create $block \
-      [expr {[$west_box xMax] + round($halo_x * $dbu)}] [expr {[$west_box yMin] - round($halo_y * $dbu)}] \
-      [expr {[$east_box xMin] - round($halo_x * $dbu)}] [expr {[$west_box yMax] + round($halo_y * $dbu)}]]
-    if {[info exists ::env(GAP_MAX_DENSITY)]} {
-      $gap_blockage setMaxDensity $::env(GAP_MAX_DENSITY)
-      puts "floorplan: gap of bank row $gap_row filled to at most $::env(GAP_MAX_DENSITY)%"
-    } else {
-      puts "floorplan: gap of bank row $gap_row kept free of cells"
-    }
-  }
-}
-
 puts [format "floorplan: partitions %.2f x %.2f um, plain channel %.2f um, pins at %.2f um" \
   $partition_width $partition_height $plain_channel $pin_height]
-puts [format "floorplan: channel N at %.2f um, channel S at %.2f um, bank column gap %.2f um" \
-  {*}$channel_y $column_gap]
+puts [format "floorplan: lanes %.2f and %.2f um, bank columns at %.2f and %.2f um" \
+  $lane [expr {$pool_right - $east_x - $bank_depth}] $west_x $east_x]
+puts [format "floorplan: corridor %.2f to %.2f um (%.2f um), north strip %.2f um, plain channel at %.2f to %.2f um" \
+  $corridor_bottom $corridor_top [expr {$corridor_top - $corridor_bottom}] [expr {$core_top - $strip_bottom}] \
+  [expr {$south_y + $partition_height}] $north_y]

@@ -1,22 +1,18 @@
 # The top's TopMetal1 straps end at the partitions
 
 # pdngen runs the core grid's TopMetal1 straps over the partitions, whose abstract leaves
-# TopMetal1 open. There they would join only the TopMetal2 straps, which already meet the
-# partitions' own TopMetal1 pins, and they would close tracks that the top needs to route north
-# beside the bank rows. Each strap keeps its pieces outside the partitions (the pool column, the
-# plain channels and the die margins), and the TopMetal2 vias on the removed pieces go with them.
+# TopMetal1 open, and over the plain channels between them, which hold no rows. There they would
+# join only the TopMetal2 straps, which already meet the partitions' own TopMetal1 pins, and their
+# via stacks would close the channels' tracks for the west pins. The straps keep only their
+# pieces over the pool column, and the vias on the removed pieces go with them.
 set block [ord::get_db_block]
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "chan_group"} {
-    set box [$inst getBBox]
-    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-if {[llength $partitions] != 4} {
-  error "pdn_clip: found [llength $partitions] partitions"
-}
+set partition_width [[[ord::get_db] findMaster chan_group] getWidth]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set partitions [list \
+  [list [$die xMin] [$die yMin] [expr {[$core xMin] + $partition_width}] [$die yMax]] \
+  [list [expr {[$core xMax] - $partition_width}] [$die yMin] [$die xMax] [$die yMax]]]
 
 # Parts of the span low..high that lie outside the given intervals
 proc outside_intervals {low high intervals} {
@@ -97,4 +93,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn_clip: $clipped TopMetal1 straps cut at the partitions, $removed_vias vias removed"
+puts "pdn_clip: $clipped TopMetal1 straps cut outside the pool column, $removed_vias vias removed"

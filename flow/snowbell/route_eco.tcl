@@ -47,6 +47,21 @@ proc report_worst {label} {
 extracted
 report_worst before
 
+# A routed top that meets both margins at both corners is written as it stands
+set worst_setup 1e9
+set worst_hold 1e9
+foreach corner {slow fast} {
+  set setup [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack]
+  set hold [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+  set worst_setup [expr {min($worst_setup, [get_property [lindex $setup 0] slack])}]
+  set worst_hold [expr {min($worst_hold, [get_property [lindex $hold 0] slack])}]
+}
+if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_MARGIN)} {
+  puts "eco: setup and hold met with their margins, nothing to repair"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
 # Cells as they stand, to find what the repair adds, resizes or moves
 set block [ord::get_db_block]
 set before [dict create]
