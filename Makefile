@@ -296,7 +296,7 @@ clean-flow:
 
 # Continuous integration: every step runs, and the last line counts them
 SIGNOFF_CORES := 8
-CI_STEPS := ci-model ci-unit-top ci-unit-chan_group ci-pool ci-fourstate ci-signoff-snowbell ci-signoff-chan_group ci-physical
+CI_STEPS := ci-model ci-unit-top ci-unit-chan_group ci-pool ci-bench ci-fourstate ci-signoff-snowbell ci-signoff-chan_group ci-physical
 
 .PHONY: ci $(CI_STEPS)
 
@@ -326,6 +326,10 @@ ci-unit-chan_group:
 ci-pool:
 	bash tests/pool/run.sh
 	sh tests/pool/selftest.sh
+
+# Every bench run, and the reset runs from random starts
+ci-bench:
+	sh tb/run.sh
 
 ci-fourstate:
 	$(MAKE) --no-print-directory fourstate

@@ -107,7 +107,9 @@ Top ports
    * - ``scan_out[8:0]``
      - out
      - clk, pclk
-     - Scan chain outputs. Driven low until the chains are stitched.
+     - Scan chain outputs. Chains 0 to 7 end at a lockup latch after group 3 in the RTL, and
+       the top's own flops are stitched in front of the output after synthesis. Chain 8 is
+       driven low in the RTL and carries the pclk flops once stitched.
 
 Ingress
 -------
@@ -158,6 +160,8 @@ An access ends with ``pslverr`` high and no effect when any of these hold: the c
 reset (``rst_n`` asserted or its release not yet synchronised), the address is not mapped
 and the access is a write, the register is read-only and the access is a write, or a rule
 below refuses the write. Reads of unmapped addresses return zero without error.
+``pslverr`` is high only together with ``pready``, in the last cycle of an access, and low
+at every other time.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -297,7 +301,8 @@ register. All ports are on the edge that faces the pool.
      - Function
    * - ``clk``, ``rst_n``
      - in
-     - Core clock, reset (asynchronous assertion, released by a top register).
+     - Core clock, reset (asynchronous assertion, released by a top register). From the
+       assertion on, every valid and credit output is low.
    * - ``frame_sync``
      - in
      - High in the cycle that the partition takes as frame cycle 0.
@@ -306,7 +311,8 @@ register. All ports are on the edge that faces the pool.
      - One beat for slot ``in_slot``. Shared by all four partitions, with a valid each.
    * - ``in_credit[3:0]``
      - out
-     - Pulse on bit s for every beat that slot s takes from its FIFO.
+     - Pulse on bit s for every beat that slot s takes from its FIFO or discards as it
+       arrives. Pulses that fall due in the same cycle leave one per cycle, in turn.
    * - ``out_valid``, ``out_slot[1:0]``, ``out_i[11:0]``, ``out_q[11:0]``
      - out
      - One sample of slot ``out_slot``. In local frame cycle 2s for slot s.
@@ -337,6 +343,17 @@ a write to the same word returns the old data. Two partitions never meet on one 
 channel regions do not overlap. They can meet on one bank, and then only the wait changes.
 Without contention every read returns seven cycles after its request register is loaded.
 
+Three details of the pool and the interleaver are not seen at the top's ports, so the top
+bench cannot check them:
+
+- Which waiting partition a bank serves first. It changes only how long a read waits, never
+  its data or the order of a partition's own returns, and the slot's samples do not move
+  with that wait. The pool's unit test checks the order at the pool's own ports.
+- Whether a bank's read enable is also high during a write. The pool registers a bank's
+  read data only in the cycle after a read, so the SRAM's output after a write is never used.
+- The filled flag of interleaver branch 0. Branch 0 has no delay line and its bytes go
+  straight to the reorder queue, so the flag is never read.
+
 Slot registers. ``cfg_addr[5:4]`` selects the slot and ``cfg_addr[3:0]`` the register.
 
 .. list-table::
@@ -354,7 +371,8 @@ Slot registers. ``cfg_addr[5:4]`` selects the slot and ``cfg_addr[3:0]`` the reg
    * - 1
      - ``MODE``
      - RW
-     - As ``CH_MODE``.
+     - As ``CH_MODE``. Codes 5 to 7, which the top never writes, are stored and read back as
+       written, and the slot maps them as 256-QAM.
    * - 2
      - ``STEP``
      - RW
@@ -423,8 +441,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Two partitions on one bank in one cycle
-     - Round-robin arbiter per bank. Only the wait changes. Each partition's own requests
-       stay in issue order.
+     - Round-robin arbiter per bank. Its search starts at the partition after the last one
+       served, however long ago. Only the wait changes. Each partition's own requests stay
+       in issue order.
    * - Read and write of one pool word by one slot
      - Served in issue order. The interleaver issues the read first and gets the old byte.
    * - Credit pulse and beat for one channel in one cycle

@@ -28,11 +28,22 @@ module apb_master (
 
   // pready must stay low in reset, once the reset has acted
   int reset_cycles = 0;
+  bit reset_seen = 1'b0;
 
   always @(posedge pclk) begin
     reset_cycles <= presetn ? 0 : reset_cycles + 1;
     if (reset_cycles > 1 && pready) begin
       fail("pready high during presetn");
+    end
+  end
+
+  // pslverr only with pready
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && pslverr && !pready) begin
+      fail("pslverr high while pready is low");
     end
   end
 

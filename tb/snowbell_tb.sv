@@ -22,8 +22,9 @@ module snowbell_tb;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic test_mode = 1'b1;
 
   logic        ts_valid;
   logic [3:0]  ts_chan;
@@ -125,7 +126,7 @@ module snowbell_tb;
     .pready    (pready),
     .pslverr   (pslverr),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (9'b0),
     .scan_out  (scan_out)
   );
@@ -528,13 +529,24 @@ module snowbell_tb;
   // ---------------------------------------------------------------------------------------
   // Resets
 
-  task automatic power_up();
+  // test_mode holds every reset net released until both resets fall, 1 ns in and before the
+  // first clock edge, so every net falls then. In simulation an asynchronous clear acts only on
+  // that fall, and a net that starts low would leave its flops in a random state for the
+  // partitions' assertions to judge at the first clk edge.
+  task automatic power_up(bit shortest);
     clear_view();
+    #1.0;
+    test_mode = 1'b0;
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (40) @(posedge clk);
-    #3.7 presetn = 1'b1;
-    #11.1 rst_n = 1'b1;
+    if (shortest) begin
+      #(PRESET_MIN_PCLK * PCLK_PERIOD) presetn = 1'b1;
+      #(RST_MIN_CLK * clk_period - PRESET_MIN_PCLK * PCLK_PERIOD) rst_n = 1'b1;
+    end else begin
+      repeat (40) @(posedge clk);
+      #3.7 presetn = 1'b1;
+      #11.1 rst_n = 1'b1;
+    end
     wait_core_ready();
   endtask
 
@@ -1358,7 +1370,8 @@ module snowbell_tb;
     clear_view();
     load_tables();
     u_sender.load(cases);
-    power_up();
+    // reset_min starts with both resets at their minimum length
+    power_up(test_name == "reset_min");
     case (test_name)
       "workload":           run_workload();
       "mixed":              run_mixed();

@@ -1,4 +1,4 @@
-// Unit test of bank_pool: seven-cycle round trip for every partition and bank, and issue order
+// Unit test of bank_pool: seven-cycle round trip for every partition and bank, arbiter order, issue order
 // and data under contention
 `timescale 1ns / 1ps
 
@@ -58,6 +58,7 @@ module pool_tb;
   int           latency_min = 1000;
   int           latency_max = 0;
   int           exact_latency = 0;
+  int           last_latency [NUM_GROUPS];
 
   function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] mask);
     logic [31:0] result;
@@ -101,6 +102,7 @@ module pool_tb;
         end else begin
           expected = reads[group].pop_front();
           latency = cycle - expected.issued;
+          last_latency[group] = latency;
           returned++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
@@ -193,6 +195,24 @@ module pool_tb;
     if (returned != 4 * 64) begin
       $display("ERROR streaming reads: %0d of %0d returned", returned, 4 * 64);
       errors++;
+    end
+
+    // The arbiter's search starts after the last partition served, however long ago. Group 2
+    // reads alone, then groups 0 and 1 meet: group 0 goes first and group 1 waits one cycle.
+    exact_latency = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      commands[2].push_back('{write: 1'b0, addr: word(bank, 128 + 5), mask: 4'h0, data: '0});
+      drain();
+      for (int group = 0; group < 2; group++) begin
+        commands[group].push_back('{write: 1'b0, addr: word(bank, 64 * group + 5), mask: 4'h0,
+                                    data: '0});
+      end
+      drain();
+      if (last_latency[0] != 7 || last_latency[1] != 8) begin
+        $display("ERROR bank %0d after group 2: group 0 in %0d cycles, group 1 in %0d, expected 7 and 8",
+                 bank, last_latency[0], last_latency[1]);
+        errors++;
+      end
     end
 
     // Read before write of one word returns the old data
