@@ -3,12 +3,16 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and
 the plan. Each finding is a concrete case worked through the plan until it fails. Rows 1 to 12
-come from the first review and rows 13 to 15 from a second review of the revised plan. Row 16
-was found by the top's routing, not by a review, and is listed here because it changes the plan's
-track count. Each
-finding held for the plan as reviewed and is handled by the specification as written
-(:doc:`specification`, :doc:`interface`). "Planned" marks a cover that comes with later work
-(routing, flat timing, sign-off runs).
+come from the first review and rows 13 to 15 from a second review of the revised plan. Rows 16
+and 17 were found by the top's routing on the first floorplan, not by a review, and are listed
+here because they change the plan's track count. The first floorplan was then replaced, and the
+changed plan was reviewed again: rows 18 to 20 are faults that the measured first floorplan
+showed, and rows 21 to 25 come from that review. Row 26 was found while the second floorplan's
+power grid was built. Rows 5, 6, 10, 11, 16 and 17 name the first floorplan's bank rows,
+channels and central band, which the second floorplan replaces with bank columns, lanes and a
+corridor (row 18). Each finding held for the plan as reviewed and is handled by the
+specification as written (:doc:`specification`, :doc:`interface`). "Planned" marks a cover
+that comes with later work (detailed routing, flat timing, sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +151,93 @@ finding held for the plan as reviewed and is handled by the specification as wri
        and 98% of its Metal4 tracks at row 2, beside the pin access of the cells there (39% of
        the gap's area at row 2, 51% at row 3).
      - Serious
-     - Open. Counting the cells' pin access raises the global route's overflow to 4,986 or more,
-       and a gap closed to cells costs 2.3 ns of setup at the tree stage. Fewer crossings need
-       the port and return logic kept in its channel (unit names through synthesis, then
-       placement regions), or a taller die for a wider gap.
+     - Open on the first floorplan. Counting the cells' pin access raises the global route's
+       overflow to 4,986 or more, and a gap closed to cells costs 2.3 ns of setup at the tree
+       stage. The second floorplan removes the crossing (row 18).
      - ``runs/snowbell_tracks.rst``
+   * - 18
+     - The first floorplan can neither route nor reach 52%. Two unturned banks side by side take
+       833 um of the pool column, so the column cannot be narrower than 989 um and the top stops
+       at 48.2% (46.7% as placed). About 840 nets cross each bank row against about 990
+       vertical tracks over the banks and through the gap, and the bounded route left 2,749
+       markers and -3.1 ns of setup on its detours.
+     - Serious
+     - Banks turned and back to back in the middle of the column, pins facing a lane on each
+       side, a corridor between the bank pairs and a north strip. Nothing crosses a bank column
+       north to south. The column is 914.40 um, and the top stands at 52.55% by the outline
+       script and 52.65% as placed.
+     - Cut-line count in :doc:`specification`, global route of placement b (no overflow, 21%
+       usage), ``scripts/check_floorplan.py`` with ``make check-floorplan-selftest-top``, the
+       ``die_area_um2`` goal
+   * - 19
+     - The top's equivalence check leaves 32 partition scan pins uncompared. The chains between
+       partitions are stitched after synthesis, and ``[[inserted]]`` can name only the top's
+       own ports.
+     - Minor
+     - The links between partitions and their lockup latches are in the top's RTL, and only
+       the top segment, last in each chain, is stitched by the flow (row 25).
+     - Scan links in the RTL, the top's equivalence and RTL checks at sign-off (planned), the
+       scan shift simulation (planned)
+   * - 20
+     - Six partition mutants cannot be reached through the top, so the partition's mutant draw
+       fails on the top bench alone.
+     - Minor
+     - A bench at the partition's own ports with a model of the pool, registered as an extra
+       bench of the partition's sign-off. Mutants that no input can reach stay listed with the
+       computation that shows it.
+     - ``runs/partition_bench.rst`` (draws reach 27 of 30 and 19 of 20)
+   * - 21
+     - The column does not hold a strip, four banks and a centred corridor. 4 x 416.64 + 150 +
+       150 um leaves 5.7 um of a 1,972 um core for every keep-out, and a centred corridor leaves
+       a north strip of 78 um.
+     - Serious
+     - The south pair stands on the core's south edge. The corridor (200 um rounded up to whole
+       rows) starts on it and spans the plain channels' level, and the strip takes the rest.
+       The outline script and the floorplan script derive all three from the core height
+       (corridor 203.28 um, strip 78.54 um). Ingress and egress go into the north ends of the
+       lanes where the strip is too small.
+     - ``flow/common/outline.py``, ``scripts/check_floorplan.py`` (corridor at least 150 um
+       and spanning the channel, strip at least 50 um)
+   * - 22
+     - APB cannot reach the corridor from the north end of the west edge. Group 0 takes the
+       west edge north of the channel, and the margins hold 23 and 36 tracks for 83 APB nets.
+     - Serious
+     - Every west pin (105: APB, ``clk``, ``rst_n`` and test) enters at the channel's mouth on
+       Metal3 and Metal5, two pins per 0.42 um step. The channel holds no rows and no TopMetal1
+       strap, so its tracks stay free.
+     - ``scripts/check_floorplan.py`` (west pins at the mouth), cut count at the mouth (102
+       nets on 160 tracks, placement b), global route of placement b with no overflow
+   * - 23
+     - Turned banks lose their power connection. Their Metal4 supply pins then run east to
+       west, parallel to TopMetal2, so the TopMetal2 straps cannot reach them.
+     - Minor
+     - TopMetal1 straps of the top's grid run north to south over each bank column, with via
+       stacks through Metal5 to the pins, and meet TopMetal2 above. Nothing crosses a column
+       north to south, so they take no signal track.
+     - Sign-off's grid and IR checks (planned)
+   * - 24
+     - Merging the south read data before it crosses loses a word. Group 2 reading bank 4 and
+       group 3 reading bank 0 in one cycle both need their return across the column in that
+       cycle.
+     - Minor
+     - Each partition keeps its own return register in each column, and its return landing
+       register takes the one that holds data.
+     - ``runs/pool_round_trip.rst`` (192 read pairs from opposite columns in one cycle, all
+       seven cycles, and three broken pool copies that fail)
+   * - 25
+     - With the top segment last, ``scan_out`` is undriven in the RTL. Tied low there, the
+       latch after group 3 drives nothing and synthesis removes it.
+     - Minor
+     - The RTL drives ``scan_out[k]`` from the latch after group 3, which is kept through
+       synthesis, and ``[[inserted]]`` lists ``scan_out`` as rewired. The flow stitches the top
+       segment between that latch and ``scan_out[k]`` and stops if the latch is not there.
+     - Scan links in the RTL, ``flow/snowbell/scan.tcl`` (placement b), the top's equivalence
+       check (planned)
+   * - 26
+     - The plan's TopMetal1 straps over the 39 um strip at a bank's pin edge miss ``VDDARRAY!``.
+       Only ``VDD!`` and ``VSS!`` lie in that strip, and the ``VDDARRAY!`` pins over the rest of
+       the bank would stay unconnected.
+     - Serious
+     - The TopMetal1 straps run over the whole width of each bank column, 4 um wide, VDD and
+       VSS alternating every 20 um, with a via stack wherever a strap crosses a pin of its net.
+     - Sign-off's grid and IR checks (planned)

@@ -22,22 +22,25 @@ channel on its own. The sender must keep these rules:
   ``ts_data[31:24]``. Beats of different channels may interleave beat by beat, but the beats
   of one channel come in stream order.
 
-A beat sent without a credit is dropped and counted in ``CH_OVER``. When a channel is disabled
-the block stops issuing credits for it. Credits that the sender still holds stay valid. Beats
-sent on them are dropped and counted, and at the next enable the block tops the channel up to
-four. ``ts_chan`` values of 12 to 15 are dropped and counted in ``BAD_CHAN``.
+So after a core reset no channel has credits until software enables it. At the enable the
+block tops the channel up to four credits, one pulse per cycle, and from then on returns one
+credit for every beat that the slot takes. When a channel is disabled the block stops issuing
+credits for it. Credits that the sender still holds stay valid. Beats sent on them are dropped
+and counted in ``CH_DROP``, and at the next enable the block tops the channel up to four again.
+A beat sent without a credit is dropped and counted in ``CH_OVER``, and ``ts_chan`` values of
+12 to 15 are dropped and counted in ``BAD_CHAN``.
 
 At 6.952 Msym/s and 256-QAM a channel takes one beat every 71.8 cycles. A slot holds up to
 four beats, so when a credit leaves the block the slot still has about three beats, or
 215 cycles, of data. The block's own registers take about ten cycles of that loop (estimate),
-so a sender that answers every credit within about 200 cycles never starves a channel.
+so a sender that answers every credit within about 200 cycles never starves a running channel.
 
-After an enable the slot fills its byte stages, filter and interpolator faster than the
-channel rate, so the sender should start a channel's stream with some of it buffered and send
-on every credit. The bench's sender starts each stream eight beats ahead of its 71.8-cycle
-schedule and passes every run. A sender held exactly to the channel rate from the enable
-itself lets the slot run dry inside the first packet, which is padded (the bench with
-``+lead=0`` shows this).
+The start of a stream needs more. After an enable the slot fills its byte stages, filter and
+interpolator faster than the channel rate, so the sender should hold part of the stream when it
+enables a channel and send on every credit from the first one. The bench's sender starts each
+stream eight beats ahead of its 71.8-cycle schedule and passes every run. A sender held exactly
+to the channel rate from the enable lets the slot run dry inside the first packet, which is
+then padded (the bench with ``+lead=0`` shows this). Other backlogs were not tried.
 
 Egress
 ------
@@ -74,32 +77,58 @@ Pins
 ----
 
 Every wide bus is on the north edge, in the order that the neighbours have frozen, bit 0 at
-the west end. The 108 pins sit at a pitch of 8.0 um over the middle of the die, pin n (from 1)
-at x = 872 + 8 (n - 1) um.
+the west end. The 108 pins are on Metal4 at a pitch of 8.16 um, centred over the middle of the
+die, pin n (from 1) at x = 1,151.04 + 8.16 (n - 1) um.
 
 .. list-table:: North edge, west to east
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Pins
+     - x (um)
+     - Ports
+   * - 1 to 32
+     - 1,151.04 to 1,404.00
+     - ``ts_data[0]`` to ``ts_data[31]``
+   * - 33 to 36
+     - 1,412.16 to 1,436.64
+     - ``ts_chan[0]`` to ``ts_chan[3]``
+   * - 37, 38
+     - 1,444.80, 1,452.96
+     - ``ts_sop``, ``ts_valid``
+   * - 39 to 50
+     - 1,461.12 to 1,550.88
+     - ``ts_credit[0]`` to ``ts_credit[11]``
+   * - 51 to 108
+     - 1,559.04 to 2,024.16
+     - ``tx_data[0]`` to ``tx_data[57]``
+
+The other 105 pins are on the west edge, in the 34 um mouth of the channel between groups 0
+and 2, which runs from 975.24 to 1,009.26 um above the south edge. They alternate between
+Metal3 and Metal5, two pins per 0.42 um step, from 1,003.38 um down to 981.54 um. From north to
+south they are:
+
+.. list-table:: West edge, north to south
    :header-rows: 1
    :widths: 20 80
 
    * - Pins
      - Ports
-   * - 1 to 32
-     - ``ts_data[0]`` to ``ts_data[31]``
-   * - 33 to 36
-     - ``ts_chan[0]`` to ``ts_chan[3]``
-   * - 37, 38
-     - ``ts_sop``, ``ts_valid``
-   * - 39 to 50
-     - ``ts_credit[0]`` to ``ts_credit[11]``
-   * - 51 to 108
-     - ``tx_data[0]`` to ``tx_data[57]``
+   * - 1 to 83
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[0]`` to
+       ``paddr[11]``, ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``,
+       ``pready``, ``pslverr``
+   * - 84 to 92
+     - ``scan_out[8]`` to ``scan_out[0]``
+   * - 93 to 95
+     - ``test_mode``, ``scan_en``, ``clk``
+   * - 96
+     - ``rst_n``
+   * - 97 to 105
+     - ``scan_in[0]`` to ``scan_in[8]``
 
-The other 105 pins are on the west edge, in the 35 um mouth of the channel between groups 0
-and 2, 795 to 830 um above the south edge. They alternate between Metal3 and Metal5 at one pin
-per track. From north to south they are the APB port (``pclk``, ``presetn``, ``psel``,
-``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``), then
-``clk`` and ``rst_n``, then the test ports. The hand-off LEF gives the layer and shape of every
-pin and is the reference.
+Odd-numbered west pins are on Metal3 and even-numbered ones on Metal5, and pins 2m - 1 and 2m
+share a height. The hand-off LEF gives the layer and shape of every pin and is the reference.
 
 Port timing
 -----------
@@ -107,43 +136,89 @@ Port timing
 The block's SDC sets every budget against the mean clock arrival at the block's registers. An
 input budget is the time after the clock edge within which the chip delivers the input at the
 pin. An output budget is the time that the chip may take from the pin to its own register.
+Every minimum delay is zero, so the block fixes its own hold at its pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 40 12 24 24
 
    * - Ports
      - Clock
-     - Budget
-     - Direction
-   * - ``ts_data``, ``ts_chan``, ``ts_sop``, ``ts_valid``
+     - ``func``
+     - ``shift``
+   * - ``ts_data``, ``ts_chan``, ``ts_sop``, ``ts_valid`` (in)
      - ``clk``
      - 3.5 ns
-     - Input
-   * - ``ts_credit``
+     - 10 ns
+   * - ``ts_credit`` (out)
      - ``clk``
      - 3.5 ns
-     - Output
-   * - ``tx_data``
+     - 10 ns
+   * - ``tx_data`` (out)
      - ``clk``
      - 3.9 ns
-     - Output
-   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - 10 ns
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata`` (in), ``prdata``, ``pready``,
+       ``pslverr`` (out)
      - ``pclk``
      - 10 ns
-     - Input
-   * - ``prdata``, ``pready``, ``pslverr``
-     - ``pclk``
      - 10 ns
-     - Output
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - ``clk`` or ``pclk``
-     - 25% of the period
-     - Input or output
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out)
+     - ``clk``
+     - 2.174 ns (25%)
+     - 10 ns
+   * - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
+     - ``pclk``
+     - 5 ns (25%)
+     - 10 ns
+   * - ``rst_n``, ``presetn`` (in)
+     - none
+     - 8.0 ns to the synchronisers and the flops they reset, no hold check
+     - 10 ns on ``clk`` and ``pclk``
 
-The budgets assume an ``sg13g2_buf_4`` driving every input and 10 fF on every output. In
-``shift`` every port has 25% of the 40 ns period. The chip times the block with its Liberty
-views and holds its own side of each path to these budgets.
+In ``shift`` both clocks are 40 ns and every port has 25% of the period. The budgets assume an
+``sg13g2_buf_4`` driving every input and 10 fF on every output. The block is timed with 0.25 ns
+of setup uncertainty on ``clk`` (0.5 ns on ``pclk``), 0.05 ns of hold uncertainty and a 5% early
+and late derate on cells and wires. The chip times the block with its Liberty views and holds
+its own side of each path to these budgets.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The ``chan_group`` views are handed off too, with the budgets that the top and the partition
+share. Every partition input is registered at its edge and every output comes straight from a
+register, so the top takes 4.5 ns of the period for its register and the wire across the pool,
+and the partition keeps 8.695 - 0.25 - 4.5 = 3.945 ns for its hop from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Ports
+     - Delay outside, ``func``
+     - Minimum
+     - ``shift``
+   * - Inputs: ``in_valid``, ``in_sop``, ``in_slot``, ``in_data``, ``mem_req_credit``,
+       ``mem_rsp_valid``, ``mem_rsp_rdata``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``frame_sync``, ``rst_n``
+     - 4.5 ns
+     - 0
+     - 10 ns
+   * - Outputs: ``in_credit``, ``out_valid``, ``out_slot``, ``out_i``, ``out_q``,
+       ``mem_req_valid``, ``mem_req_write``, ``mem_req_addr``, ``mem_req_mask``,
+       ``mem_req_wdata``, ``cfg_rvalid``, ``cfg_rdata``
+     - 4.5 ns
+     - 0
+     - 10 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 2.174 ns (25%)
+     - 0
+     - 10 ns
+
+The partition's ``rst_n`` comes from a register of the top's reset pipeline and is timed as
+data. Every partition port is driven by ``sg13g2_buf_4`` and loaded with 10 fF in the
+partition's own timing. Its 245 pins are on Metal3 at 0.84 um on the edge that faces the pool,
+centred 420 um above its south edge, at one height in every copy.
 
 Clocks and resets
 -----------------
@@ -165,20 +240,45 @@ Clocks and resets
      - Asserted for at least 8 ``pclk`` cycles with ``pclk`` running
 
 Both resets assert asynchronously and are released through synchronisers inside the block,
-so the chip may release them at any time and in either order. :doc:`interface` says what each
-reset alone does. During ``rst_n``, and until its release has reached ``pclk``, every APB
-access ends with ``pslverr``. Software can poll ``ID`` until it answers without an error. In
-shift ``test_mode`` holds both resets inactive.
+so the chip may release them at any time and in either order. Each can also be used alone:
+
+- ``rst_n`` alone returns the whole core to its reset state. Every channel is disabled with no
+  owner, no credit is outstanding, and the counters are cleared. The sender must drop its
+  credits (see Sender rules), and software must enable the channels again. The APB port keeps
+  running, but every access during ``rst_n``, and until its release has reached ``pclk``, ends
+  with ``pslverr``. An access that was waiting for the core when ``rst_n`` asserted also ends
+  with ``pslverr``, and its write was either applied whole before the reset or lost with it.
+  Software can poll ``ID`` until it answers without an error.
+- ``presetn`` alone resets only the APB bridge. The channels keep running and every core
+  register keeps its value. An access in progress is not completed, and its write reaches the
+  core whole or not at all, so software must repeat it after the release. ``pready`` stays low
+  for the first three ``pclk`` cycles after the release while the bridge's synchronisers refill.
+
+In shift ``test_mode`` holds both resets inactive. :doc:`interface` gives the register-level
+detail of each case.
 
 APB
 ---
 
 The port follows the AMBA APB Protocol Specification with ``pready`` and ``pslverr``. It has no
 ``pprot`` or ``pstrb``, so every write writes the whole register. ``paddr`` is a byte address
-whose bits 1:0 are ignored. An access crosses into the core and back, so ``pready`` comes at
-least four ``pclk`` cycles after the setup phase. A write that enables a channel takes up to
-64 ``pclk`` cycles. The cases that end with ``pslverr`` and the register map are in
-:doc:`interface`.
+whose bits 1:0 are ignored. Every access crosses into the core by a four-phase handshake and
+back, so ``pready`` comes at least four ``pclk`` cycles after the setup phase. Three kinds of
+access wait longer:
+
+- A write that enables a channel writes the slot's settings over the configuration bus before
+  it ends, up to 64 ``pclk`` cycles in all.
+- A write that disables a channel ends only when the channel and its slot are idle. The core
+  waits eight cycles for beats already forwarded to land, stops the slot, and then polls the
+  slot until no pool request or read return of its own is outstanding. Without pool
+  contention that is about 25 ``clk`` cycles in the core (two synchroniser stages, eight cycles
+  of wait, the stop and two or three polls of up to five cycles each), so the access ends after
+  about 15 to 20 ``pclk`` cycles at 50 MHz (estimate from the RTL's sequence, not measured).
+  Contention on the pool adds the wait of the slot's last requests.
+- A read of the slot window waits for the partition's answer, which comes within four ``clk``
+  cycles of the read.
+
+The cases that end with ``pslverr`` and the register map are in :doc:`interface`.
 
 Scan
 ----
@@ -199,46 +299,62 @@ Scan
      - Chain 8, on ``pclk``
 
 The block is timed in two modes, ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
-(both at 1, both clocks at 25 MHz). Chains 0 to 7 run through the top and then through all
-four partitions, with a lockup latch at every crossing between the levels. The chain lengths
-are listed in the hand-off. Until the chains are stitched, ``scan_out`` is driven low.
+(both at 1, both clocks at 25 MHz). Chain k of 0 to 7 runs from ``scan_in[k]`` through chain k
+of groups 0, 1, 2 and 3 in turn, with a lockup latch after each partition, and then through a
+segment of the top's own flops to ``scan_out[k]``. On placement b a top segment holds 434 or
+435 flops. Chain 8 holds the 90 ``pclk`` flops of the APB bridge.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 1.2 V (1.08 V at the slow corner, 1.32 V at the
 fast one). It is fed only at the ends of its TopMetal2 straps on the west and east edges. The
-straps are 10 um wide with VDD and VSS alternating every 30 um, and the chip's grid joins every
-strap end on both edges. Because the straps are wider than 5 um, the chip's TopMetal2 must keep
-5 um from them wherever the two run side by side for more than 50 um (the kit's TM2.bR rule).
+straps run across the whole die from west to east, 6 um wide, with VDD and VSS alternating every
+20 um (14 um between neighbours), and the chip's grid must join every strap end on both edges.
+Because the straps are wider than 5 um, the chip's TopMetal2 must keep 5 um from them wherever
+the two run side by side for more than 50 um (the kit's TM2.bR rule).
 
-The block uses 3% of the supply for its own static drop on each rail, 2% at the top and 1% in
-a partition, counted from the strap ends. The chip's drop up to the strap ends comes on top of
-that. The power is about 60 mW at the typical corner with all channels at the highest rate, an
-estimate until the workload run measures it.
+The static IR drop limit of 3% per rail is shared between the block's two levels: 2% (24 mV)
+at the top, counted from the strap ends, and 1% (12 mV) in a partition, counted from its
+TopMetal1 supply pins. The chip's drop up to the strap ends comes on top of that. The power is
+about 60 mW at the typical corner with all channels at the highest rate, an estimate until the
+workload run measures it.
 
 Hand-off
 --------
 
-Everything below is built by make from a clean checkout of the block's repository.
+``make handoff`` copies the views of both levels from their final databases into
+``build/handoff/chan_group/`` and ``build/handoff/snowbell/``, and stops if one is missing.
+``make signoff`` builds them from a clean checkout on the way to sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 40 44
 
    * - Item
+     - File, for LEVEL ``chan_group`` or ``snowbell``
      - Content
    * - GDS
-     - ``snowbell``, complete, and ``chan_group``
+     - ``LEVEL.gds``
+     - The final layout with metal and active fill. The top's holds the partitions and banks.
    * - LEF
-     - Abstracts of ``snowbell`` and ``chan_group``
+     - ``LEVEL.lef``
+     - Abstract with pins and obstructions
    * - Liberty
-     - Timing views of both levels at the slow, fast and typical corners
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing views at the slow, typical and fast corners
    * - Netlist
-     - Verilog netlists of both levels
+     - ``LEVEL.v``
+     - Verilog netlist of the final layout
    * - SPEF
-     - Extracted parasitics of both levels at each corner
+     - ``LEVEL.spef``
+     - Parasitics extracted from the final layout
    * - SDC
-     - Constraints of both levels in ``func`` and ``shift``, with the port budgets
-   * - Reports
-     - Pin order, scan chains, and flat timing across both levels at both corners
+     - ``LEVEL.sdc``
+     - The flow's constraints as written with the final layout (functional clocks, ``scan_en``
+       and ``test_mode`` left free), with the port budgets above
+
+The mode constraints (``func.sdc`` and ``shift.sdc`` of each level) are in ``constraints/`` of
+the block's repository. ``make handoff`` writes no reports. The pin order is the one on this
+page, as ``flow/snowbell/pins.tcl`` places it, and flat timing across both levels comes from
+``make flat-timing``, which writes its reports to ``build/flat/``.

@@ -16,9 +16,9 @@ onto the egress bus. Behaviour at the ports and registers is specified in :doc:`
 and the arithmetic of a slot in :doc:`datapath`.
 
 The sizes and margins on this page are derived from the rates, the kit's Liberty and LEF
-files and the plan's area figures. Figures marked as estimates rest on cell counts, wire
-models, a power guess or the partition's abstract view. They are replaced by measured figures
-as the flow produces them.
+files and the cell areas measured at RTL freeze. Figures marked as estimates rest on wire
+models, a power guess, the partition's abstract view or a typical-only SRAM view. Measured
+figures name the run that produced them.
 
 Names
 -----
@@ -228,8 +228,9 @@ Bank pool
 ---------
 
 The pool is one 4,096-word space made of eight 512 x 32 single-port banks. Word address bits
-11:9 select the bank and bits 8:0 the row. Banks 0 to 3 face channel N and banks 4 to 7 face
-channel S (see the floorplan), so bit 11 also selects the bank channel.
+11:9 select the bank and bits 8:0 the row. Banks 0 to 3 stand in the west bank column and
+banks 4 to 7 in the east one (see the floorplan), so bit 11 also selects the column and with it
+the return group.
 
 Channel c owns the 281 words from word 341c. The stride of 341 spreads the twelve regions over
 all eight banks, and the last region ends at word 4,031. The delay lines use 13,464 of the
@@ -292,51 +293,62 @@ schedule assumes this. Each edge is a register stage:
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 27 28 38
+   :widths: 7 25 22 32 14
 
    * - Edge
      - Register
      - Place
-     - Longest path into the next edge, slow corner (estimate)
+     - Path into the next edge
+     - Slack, placement b
    * - 0
      - Request register (``grp_mem_port``)
      - Partition, at its pins
-     - Inside the port budget below
+     - Pin to the landing FIFO in front of it
+     - 5.513
    * - 1
      - Landing FIFO entry
-     - Top, in the bank channel beside the partition
-     - Head to a bank of the far channel (about 1.6 mm) and the grant back to pop the FIFO,
-       about 4.0 ns
+     - Lane, in front of the partition's pins
+     - Head to the request register of any bank, through the corridor for the other column
+       and the other half, up to about 2 mm, and the grant back to pop the FIFO
+     - 0.394
    * - 2
      - Bank request register, after the arbiter and the 4:1 mux
-     - Bank channel, at the bank's pins
-     - Hold cells and under 100 um to the SRAM, about 1.9 ns with the early bank clock
+     - Lane, in the zone along the bank's pins
+     - Hold cells and a short wire to the SRAM
+     - 4.989
    * - 3
      - SRAM input latch
      - Bank
-     - The read hop, 1.7 ns left (derived below)
+     - The read hop (derived below)
+     - 1.100 to 1.334 by bank
    * - 4
      - Bank output register
-     - Within 100 um of the bank's output pins
-     - 4:1 over the channel's four banks, up to 600 um, about 1.8 ns
+     - Lane, in the zone along the bank's pins
+     - 4:1 over the column's four banks, up to about 1 mm along the lane
+     - 5.440
    * - 5
-     - Return register, one per partition in each bank channel
-     - Channel N or S
-     - To the far channel (about 1.6 mm) and the 2:1 there, about 2.3 ns
+     - Return register, one per partition in each column
+     - Lane of that column
+     - To the partition's return landing register, through the corridor for the other lane
+     - 5.596
    * - 6
-     - Return landing register, 2:1 between channels N and S
-     - Top, in the bank channel beside the partition
-     - Inside the port budget below
+     - Return landing register, 2:1 between the two columns
+     - Lane, in front of the partition's pins
+     - Pin of the partition
+     - 6.967
    * - 7
      - Input register (``grp_mem_port``)
      - Partition, at its pins
      -
+     -
 
-The path estimates use about 0.7 ns/mm for a wire with ``sg13g2_buf_4`` repeaters every 400
-to 600 um (slow Liberty and the flow's wire RC), 0.5 ns of clock-to-output for a scan flop
-and 0.4 ns of setup. The farthest pairs join a partition and a bank of the other channel on
-the opposite side, for example group 2 and bank 1. The pool test checks the seven cycles for
-all 32 pairs.
+The slack is that of ``make pool-report`` on placement b of the second floorplan (slow
+corner, placed database, ideal clocks, placement parasitics), worst path of each stage. Stages
+0 to 1 and 6 to 7 pass through the partition's abstract view. The bank clock's early launch is not in these
+figures, since the clocks are ideal. The tightest stage is the request hop from a landing FIFO
+to a bank request register, and its worst path on placement b joins group 0's FIFO with bank
+2, a bank of its own column in the other half. The pool test checks the seven cycles for all
+32 pairs.
 
 Read hop
 ~~~~~~~~
@@ -417,7 +429,7 @@ under 2 ns of the period. Hold is the hard part. At the slow corner the address 
 of hold, and the data and byte mask 0.96 ns. The early bank clock takes 0.5 ns of that, so the
 data must arrive 1.02 + 0.05 - 0.5 = 0.57 ns after the request register's clock. The flop's
 clock-to-output gives about 0.3 to 0.4 ns at the slow corner, so about 0.25 ns of hold cells
-sit in the bank channels on the address, data, mask and control lines. At the fast corner the
+sit in the lane at the bank's pins on the address, data, mask and control lines. At the fast corner the
 address needs 0.43 ns, and the early offset shrinks with the buffer delays to about 0.25 to
 0.3 ns (estimate). The data must then arrive about 0.2 ns after the clock, which the flop and
 the same hold cells cover. Note that for the banks the slow corner, not the fast one, sets the
@@ -434,12 +446,15 @@ from a register. The top does the same on its side. So the partition's part of a
 short and fixed, and the top's part holds the wire across the floorplan. All four copies use
 one set of budgets, sized for the farthest copy.
 
-The longest top wire to a partition pin is a common ingress net. It runs from the north strip
-to the pins of groups 2 and 3, about 1.7 mm, and branches to all four partitions. The
-configuration nets from the central band run up to 0.9 mm. Every partition output, and every
-other input, meets a top register in the bank channel beside the partition. The budgets are
-set against the mean clock arrival at the partition's registers, and the port registers on
-both sides are held within 0.3 ns of that mean. At the slow corner the two sides need:
+The longest top wire to a partition pin is a common ingress net. It runs from the north end
+of the west lane to the pins of group 3 on the other side of the pool, about 2.2 mm, and
+branches to all four partitions. The configuration nets from the corridor run up to about
+1.1 mm. Every partition output, and every other input, meets a top register in the lane in
+front of the partition's pins. The budgets are set against the mean clock arrival at the
+partition's registers, and the port registers on both sides are held within 0.3 ns of that
+mean. A wire with ``sg13g2_buf_4`` repeaters every 400 to 600 um takes about 0.7 ns/mm at the
+slow corner (slow Liberty and the flow's wire RC), a scan flop about 0.5 ns from clock to
+output and 0.4 ns of setup. The two sides need:
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +464,13 @@ both sides are held within 0.3 ns of that mean. At the slow corner the two sides
      - Top's part (estimate)
      - Partition's part
    * - Into a partition
-     - 0.5 clock to output, 1.2 for 1.7 mm, 0.2 branching, 0.3 skew, about 2.2 ns
+     - 0.5 clock to output, 1.5 for 2.2 mm, 0.2 branching, 0.3 skew, about 2.5 ns
      - Pin to input register 0.2, setup 0.4, skew 0.3, about 0.9 ns
    * - Out of a partition
-     - 0.3 for up to 200 um in the channel, setup 0.4, skew 0.3, about 1.0 ns
+     - 0.3 for up to 200 um in the lane, setup 0.4, skew 0.3, about 1.0 ns
      - Clock to output 0.5, output buffer 0.3, skew 0.3, about 1.1 ns
 
-Of the 8.445 ns left after uncertainty, inputs need about 3.1 ns and outputs about 2.1 ns. We
+Of the 8.445 ns left after uncertainty, inputs need about 3.4 ns and outputs about 2.1 ns. We
 give the top 4.5 ns in both directions. On inputs that still closes at twice the estimated
 wire delay, and on outputs it leaves room to move a capture register away from the partition
 later without new budgets. The partition keeps 8.695 - 0.25 - 4.5 = 3.945 ns, about four
@@ -506,248 +521,615 @@ Flat timing across both levels checks the budgets in all four placed copies.
 Floorplan
 ---------
 
-The first outline comes from the plan's area figures, and every size in this section is an
-estimate until the flow measures the areas. The outline is fixed at RTL freeze.
-
-The first placed runs (``runs/top_utilization.rst``, RTL of commit 62eaf6e) measured a
-partition of 615,575 um2 of cells after scan replacement, about 1.7 times the estimate below.
-At 58% it is 1,103.52 x 986.58 um, the die is 3,217.92 x 2,010.96 um, and the margins beside
-the bank columns shrink from 33 um to the 8 um of the keep-outs. With two partitions stacked
-and the die at 1.6:1, the pool column then leaves the top at 48.22% rather than 52%; that run
-record derives the limit. The figures below keep the plan's first estimates for their
-reasoning.
-
-A partition has about 17,000 cells. At about 21 um2 a cell, scan flops included, that is
-about 360,000 um2 of cells, which needs about 620,000 um2 at 58%, for example 780 x 795 um.
-The top has about 11,000 cells, for which we allow 270,000 um2 because its long wires need
-repeaters and its bank inputs hold cells. The eight banks take 8 x 416.64 x 191.34 =
-637,760 um2. At the top, utilization is cell and bank area over the core less the partition
-footprints, so the top needs (270,000 + 637,760) / 0.52 = 1.75 mm2 outside the partitions.
-With the four partitions that is 4.23 mm2, and at 1.6:1 the die is 2,600 x 1,625 um.
-
-Placement
-~~~~~~~~~
-
-The pool is a column of two banks by four rows in the middle of the die, 2,600 - 2 x 780 =
-1,040 um wide. Two banks and a gap of 140 um take 973 um of it, which leaves a margin of
-33 um on each side. The partitions sit left and right of the column with their pin edge
-against it. Groups 0 and 2 are placed in R0 with their pins on the east edge, and groups 1
-and 3 are mirrored (MY) with their pins on the west edge. Every copy has its 245 pins at one
-height, centred 400 um above its south edge, so channel N faces the pins of groups 0 and 1
-and channel S those of groups 2 and 3. The two channels therefore lie one partition pitch
-(795 + 35 = 830 um) apart, and the space between rows 2 and 3 becomes the central band.
-
-The banks have all their pins on one long edge. Rows 1 and 3 are placed in R0 with the pins
-facing south, rows 2 and 4 in MX with the pins facing north, so rows 1 and 2 face channel N
-and rows 3 and 4 face channel S. A channel is 210 um high, set by the partition's pin span
-(245 pins at 0.84 um is about 206 um). Heights follow from the pin centres at 400 and
-1,230 um:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - Region
-     - From, to (um)
-     - Contents
-   * - North strip
-     - 1,526 to 1,625
-     - ``top_ingress``, ``top_credit``, the output registers of ``top_egress``
-   * - Row 1 (R0)
-     - 1,335 to 1,526
-     - ``u_bank0`` west, ``u_bank1`` east
-   * - Channel N
-     - 1,125 to 1,335
-     - Landing FIFOs and port registers of groups 0 and 1, arbiters, request and output
-       registers of banks 0 to 3, return registers, the egress lane merge
-   * - Row 2 (MX)
-     - 934 to 1,125
-     - ``u_bank2`` west, ``u_bank3`` east
-   * - Central band
-     - 696 to 934
-     - Clock root, reset synchronisers and pipeline, ``apb_bridge`` at its west end,
-       ``reg_file`` and the channel counters
-   * - Row 3 (R0)
-     - 505 to 696
-     - ``u_bank4`` west, ``u_bank5`` east
-   * - Channel S
-     - 295 to 505
-     - As channel N, for groups 2 and 3 and banks 4 to 7
-   * - Row 4 (MX)
-     - 104 to 295
-     - ``u_bank6`` west, ``u_bank7`` east
-   * - South strip
-     - 0 to 104
-     - Decoupling cells
-
-The plain channels between groups 0 and 2 and between groups 1 and 3 run from 795 to 830 um,
-35 um high, level with the middle of the central band. The west one brings in the clocks,
-resets, APB and test signals. The top's cells are placed only in the pool column and these
-two channels. At the top's 270,000 um2 of cells the standard-cell area there is about a
-quarter full, so the top is limited by its routing, not by its area.
-
-::
-
-      north edge:  ts_data ... ts_valid | ts_credit | tx_data   (108 pins)
-     +------------+--------------------------------------+------------+
-     |            | north strip                          |            |
-     |            | row 1    [bank 0]  gap  [bank 1]  R0 |            |
-     |  u_group0  | channel N                            |  u_group1  |
-     |  R0  pins> |                                      | <pins  MY  |
-     |            | row 2    [bank 2]  gap  [bank 3]  MX |            |
-     +------------+ central band: clock root, resets,    +------------+
-  west pins  -->  plain channel   APB bridge, reg_file     plain channel
-     +------------+                                      +------------+
-     |            | row 3    [bank 4]  gap  [bank 5]  R0 |            |
-     |  u_group2  | channel S                            |  u_group3  |
-     |  R0  pins> |                                      | <pins  MY  |
-     |            | row 4    [bank 6]  gap  [bank 7]  MX |            |
-     |            | south strip                          |            |
-     +------------+--------------------------------------+------------+
-     0           780                                   1820        2600 um
-
-Pins
+Size
 ~~~~
 
-The 108 north pins sit over the pool column at a pitch of 8.0 um, in the frozen order given in
-the integration notes, from ``ts_data[0]`` at x = 872 um to ``tx_data[57]`` at x = 1,728 um.
-The 105 west pins fill the 35 um mouth of the west plain channel, on Metal3 and Metal5 at one
-pin per track. A partition's pins sit on Metal3 at every second track of its pool-facing edge.
-
-Routing across the bank rows
------------------------------
-
-The banks block Metal1 to Metal4 over their whole area. Traffic between the north strip and
-the two bank channels crosses the rows on TopMetal1 over the banks and on every layer through
-the gap between the bank columns, 168.48 um in the implemented floorplan. Beside the pool the
-partitions leave TopMetal1 open between their own supply straps, so the top can also run north
-over a partition next to the pool. The vertical layers give per row, counted at the technology
-LEF's pitches:
+The plan sized the block at about 17,000 cells a partition and 11,000 in the top, 79,000
+placed in all, at about 21 um2 a cell. Those counts were estimates made before any RTL, and
+synthesis found about twice as many. These are the counts at RTL freeze (RTL of commit
+62eaf6e, ``RRC_SPAN`` of 10, record ``abc_buffers``), without the synthesis buffers that
+placement removes, and the floorplan areas after scan replacement:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Layer (pitch)
-     - Over the two banks
-     - Through the gap
-     - Over one partition
-   * - Metal2 (0.48 um)
-     - blocked
-     - 351
-     - blocked
-   * - Metal4 (0.48 um)
-     - blocked
-     - 351
-     - blocked
-   * - TopMetal1 (3.28 um)
-     - 833 / 3.28 = 254, less about 2 for each of the top's 14 straps there, 226
-     - 51, less 4 for the two straps, 47
-     - 336, less about 3 for each of the partition's 18 straps, about 280
-   * - Total
-     - 226
-     - 749
-     - about 280 on each side
+   * - Level
+     - Planned
+     - Synthesized
+     - Floorplan area (um2)
+   * - ``chan_group``
+     - 17,000 cells
+     - about 33,400 cells
+     - 615,575
+   * - ``snowbell``, own cells
+     - 11,000 cells
+     - about 15,300 cells
+     - 348,818
+   * - Block, placed
+     - 79,000 cells
+     - about 149,000 cells
+     -
 
-Metal3 and Metal5 run east-west and only serve jogs. The gap's Metal2 also serves the pin
-access of the cells placed there, so not all of its tracks are free for crossing nets. An
-earlier count took TopMetal1 at the platform's 2.28 um track pitch and found 365 tracks over
-the banks; no two neighbouring tracks of that pitch can both carry a wire.
+In the partition the interpolator, the ingress FIFOs and the per-slot contexts that the data
+path needs make up about three quarters of the cells, and the filter the rest. The filter span
+was meant to absorb the error, but it moves the partition by only about 1.2% a tap, so no span
+from 10 to 16 comes near the plan (record ``rrc_span``). We set ``RRC_SPAN`` to 10, the
+smallest accepted. In the top, 2,080 of its 3,568 flops are pool stage registers (804 in the
+landing FIFOs, 376 bank request, 256 bank output, 512 return and 132 return landing, counted
+by ``make pool-report`` on placement b), which the plan's count did not cover. The outline
+below is sized from the measured areas.
 
-The signals that cross each row, counted with the common buses:
+Outline
+~~~~~~~
+
+``flow/common/outline.py`` derives both outlines from the measured areas and the 637,760 um2
+of the eight banks (416.64 x 191.34 um each)::
+
+  python3 flow/common/outline.py --partition-area 615575 --top-area 348818
+
+  chan_group: core 1114.56 x 952.56 um (252 rows), die 1125.12 x 967.68 um, 1088756 um2, utilization 57.98%
+  snowbell: die 3175.20 x 1984.50 um, 6301184 um2, aspect 1.600, utilization 52.55% (target 52%)
+  pool column 914.40 um: lanes 262.98 um, bank columns 388.44 um; corridor 203.28 um, north strip 78.54 um; plain channel 34.02 um
+
+The derivation runs from the partition's height:
+
+1. At 58% a partition needs 615,575 / 0.58 = 1,061,336 um2 of core. Its height is a whole
+   number of 3.78 um rows. For 252 rows (952.56 um) the width is 1,114.56 um, rounded up to the
+   0.48 um site, and with the core margins of 5.28 um and 7.56 um the partition is 1,125.12 x
+   967.68 um at 57.98%.
+2. Two partitions and the plain channel between them (nine rows, 34.02 um) set the top's core
+   height, 2 x 967.68 + 34.02 = 1,969.38 um, and the die is 1,984.50 um high.
+3. At 1.6:1 the die is 3,175.20 um wide (6.30 mm2) and its core 3,164.64 um.
+4. The pool column is what the two partition widths leave, 3,164.64 - 2 x 1,125.12 = 914.40 um.
+5. The top's utilization is its cell and bank area over the core less the partition
+   footprints, (348,818 + 637,760) / (3,164.64 x 1,969.38 - 4 x 1,125.12 x 967.68) =
+   986,578 / 1,877,354 = 52.55%.
+
+A taller partition makes a taller die, which at 1.6:1 is also wider, so the top gets more free
+area. The script tries every row count and keeps the one that brings the top nearest 52%.
+Placed, the top stands at 52.65% (``scripts/check_floorplan.py`` on placement b). The die is within the locked
+``die_area_um2`` goals of both levels.
+
+Pool column
+~~~~~~~~~~~
+
+A bank has all its pins on one long edge and blocks Metal1 to Metal4 over its whole area. We
+turn every bank so that it stands 191.34 um wide and 416.64 um tall, and put the two columns
+back to back in the middle of the pool column. Banks 0 to 3 form the west column in R270 with
+their pins facing west, and banks 4 to 7 the east column in R90 with their pins facing east.
+The columns stand at x = 1,393.44 and 1,590.72 um, 5.94 um apart, which is the keep-out at the
+side of each bank.
+
+There are three reasons for this arrangement. Unturned, two banks side by side take 833 um of
+the column's width, so the column cannot be narrower than about 989 um and the top stops near
+48%. Turned, the two columns take 388.62 um and leave a lane of about 263 um on each side, with
+every routing layer free. Each bank's pin edge faces its lane, so the bank's registers sit
+between the bank and the two partitions whose pins face the same lane. And each column is one
+4:1 return group (word address bit 11), so the return registers of stage 5 for that group lie
+in that column's lane. Nothing has to cross a bank column from north to south, and only Metal5
+crosses one from east to west.
+
+The heights follow from the core height. The south pair stands on the core's south edge, and
+the two banks of a pair are one row of keep-out apart on each side, rounded up to whole rows,
+so a pair is 843.78 um high. The corridor starts at the top of the south pair and is 200 um
+(``CORRIDOR_HEIGHT``) rounded up to whole rows, 203.28 um. The north pair stands on the
+corridor, and the north strip takes the rest, 1,969.38 - 2 x 843.78 - 203.28 = 78.54 um. The
+corridor spans the level of the plain channels, so the west channel opens straight into it.
+``flow/snowbell/floorplan.tcl`` places the partitions and banks this way from queries on the
+database and prints the resulting sizes, which match the outline script.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 14 12
+   :widths: 20 20 20 40
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Planned contents
+   * - ``u_group0``, ``u_group2`` (R0)
+     - 5.28 to 1,130.40
+     - 1,009.26 to 1,976.94, 7.56 to 975.24
+     - Partitions, pins on the east edge
+   * - West lane
+     - 1,130.40 to 1,393.44 (263.04)
+     - 7.56 to 1,976.94
+     - ``top_ingress`` and ``top_credit`` at its north end, the pool stages of groups 0 and 2
+       and of banks 0 to 3
+   * - West bank column
+     - 1,393.44 to 1,584.78
+     - 7.56 to 1,898.40
+     - ``u_bank0`` to ``u_bank3``, north to south, pins west
+   * - East bank column
+     - 1,590.72 to 1,782.06
+     - 7.56 to 1,898.40
+     - ``u_bank4`` to ``u_bank7``, north to south, pins east
+   * - East lane
+     - 1,782.06 to 2,044.80 (262.74)
+     - 7.56 to 1,976.94
+     - ``top_egress`` at its north end, the pool stages of groups 1 and 3 and of banks 4 to 7
+   * - Corridor
+     - 1,393.44 to 1,782.06
+     - 851.34 to 1,054.62 (203.28)
+     - Clock root, reset synchronisers and pipeline, frame counter, ``apb_bridge`` and
+       ``reg_file``, west of the pool's centre
+   * - North strip
+     - 1,393.44 to 1,782.06
+     - 1,898.40 to 1,976.94 (78.54)
+     - Wires between the lanes under the north pins
+   * - Plain channels
+     - 5.28 to 1,130.40 and 2,044.80 to 3,169.92
+     - 975.24 to 1,009.26 (34.02)
+     - No cells. The west one carries the west pins' nets to the corridor.
+   * - ``u_group1``, ``u_group3`` (MY)
+     - 2,044.80 to 3,169.92
+     - 1,009.26 to 1,976.94, 7.56 to 975.24
+     - Partitions, pins on the west edge
+
+::
+
+      north edge:   ts_data ... ts_valid | ts_credit | tx_data   (108 pins over the pool)
+     +------------+-------+---------------+-------+------------+
+     |            |ingress|  north strip  |egress |            |
+     |            | lane W|[b0 ]   |[b4 ] | lane E|            |
+     |  u_group0  |       |   <    |   >  |       |  u_group1  |
+     |  R0  pins> |       |[b1 ]   |[b5 ] |       | <pins  MY  |
+     |            |       |corridor: clock|       |            |
+     +------------+       |root, resets,  |       +------------+
+  west pins -->  channel  |APB, reg_file  |        channel
+     +------------+       |               |       +------------+
+     |            |       |[b2 ]   |[b6 ] |       |            |
+     |  u_group2  |       |   <    |   >  |       |  u_group3  |
+     |  R0  pins> |       |[b3 ]   |[b7 ] |       | <pins  MY  |
+     +------------+-------+---------------+-------+------------+
+     0         1130     1393    1587    1782    2045        3175 um
+
+Only the partitions, the banks and the bank registers are held in place. The other units go
+where their nets pull them, and the table gives where the floorplan expects them. Rows exist
+only in the pool column (``flow/snowbell/rows.tcl``). The plain channels hold no
+rows, so that no TopMetal1 strap with its via stacks closes their tracks, and the top's cells
+are all placed in the pool column. Each bank has a keep-out of one row above and below and six
+sites at its sides, which also closes the gap between the columns, and 5 um strips along the
+pool's west and east sides stay free for the partitions' pin access on Metal3.
+
+The partitions keep their pins on the edge that faces the pool, at one height in every copy:
+245 pins on Metal3 at every second track (0.84 um), centred 420 um above the partition's south
+edge. They face the lanes from 1,326.68 to 1,531.84 um (groups 0 and 1) and from 324.98 to
+530.14 um (groups 2 and 3).
+
+Pool stages
+~~~~~~~~~~~
+
+Each stage of the round trip has its place, which the read hop and the SRAM input hold
+depend on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Stage registers
+     - Place
+     - Held by
+   * - Landing FIFO of a partition (edge 1), return landing register (edge 6)
+     - Lane, in front of the partition's pins
+     - The placer, pulled by the partition's pins
+   * - Arbiter and bank request register (edge 2), bank output register (edge 4) and their
+       clock gates
+     - Lane, in a zone 40 um deep along the bank's pins (``BANK_PIN_ZONE``)
+     - ``flow/snowbell/bank_zones.tcl``
+   * - Return registers of a column (edge 5), one per partition
+     - Lane of that column
+     - The placer
+
+The global placer does not keep the bank registers beside their banks by itself. On placement
+a it left the request registers of banks 0 to 3 in the east lane, about 400 um from their
+pins, and its placement regions could not be used on placement b, because it counts every bank
+into each region's fixed area and diverges. So ``bank_zones.tcl`` moves every register of
+``u_pool.g_bank[n]`` into its bank's zone after global placement, each to the nearest point, and
+detailed placement legalises them there (1,358 registers on placement b). The other units are
+left to the placer.
+
+Note that the zones move the registers but not the buffers that placement had put on their
+nets. On placement b the write data of bank 0, for example, runs from its registers in the
+west lane to buffers at x = 1,787 to 1,841 um in the east lane and back to the SRAM's pins.
+Such nets cross both bank columns on Metal5 twice, which is most of the Metal5 count as placed
+below.
+
+Pins
+~~~~
+
+The 108 north pins sit on Metal4 at a pitch of 8.16 um (17 tracks), centred over the pool
+column, in the frozen order given in :doc:`integration`. Pin n, counted from 1 at the west end,
+is at x = 1,151.04 + 8.16 (n - 1) um, so ``ts_data[0]`` is at 1,151.04 um and ``tx_data[57]``
+at 2,024.16 um. The last 8 ingress pins, the 12 credit pins and the first 28 egress pins
+stand over the bank columns, the other ingress pins over the west lane and the other egress
+pins over the east lane.
+
+The 105 west pins enter at the mouth of the west plain channel, because group 0 takes the west
+edge north of it and group 2 south of it. They take Metal3 and Metal5 in turn, two pins per
+0.42 um step, from y = 1,003.38 down to 981.54 um, centred on the die's mid-height of
+992.25 um. From north to south they are the APB port, the scan outputs, ``test_mode``,
+``scan_en``, ``clk``, ``rst_n`` and the scan inputs. ``flow/snowbell/pins.tcl`` places both
+edges by query and stops if a port is left over.
+
+Routing in the pool column
+--------------------------
+
+Cut lines
+~~~~~~~~~
+
+The top's traffic runs in the lanes, the corridor and the north strip. A cut is a line that
+part of the traffic must cross, and we count the nets that cross it against the routing tracks
+across it. A pin outside the pool column (a west port) is taken at the column's edge, where its
+net enters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Cut
+     - Line and layers
+     - A net crosses it when it has
+   * - Lane, mid-height
+     - y = 992.25 um across the lane, Metal2, Metal4 and TopMetal1
+     - Pins in the lane both north and south of the line
+   * - Lane, corridor's north edge
+     - y = 1,054.62 um across the lane, the same layers
+     - A pin in the lane north of the line and a pin anywhere in the column south of it
+   * - Corridor
+     - x = 1,587.60 um (the pool's centre) across the corridor, Metal3 and Metal5
+     - Pins on both sides of the pool's centre, not all north and not all south of the corridor
+   * - Metal5 over a bank column
+     - The column's centre line, over both bank pairs, Metal5
+     - Pins on both sides, all north or all south of the corridor, none in the north strip
+   * - North strip, west or east end
+     - x = 1,393.44 or 1,782.06 um across the strip, Metal3 and Metal5
+     - A pin in the strip (north pins over the columns included) and a pin in that lane
+   * - Mouth of the west channel
+     - x = 5.28 um between groups 0 and 2, Metal3 and Metal5
+     - A west port and a load inside the core
+
+The lane's mid-height lies at the corridor's level, so a net can pass from the north half of
+the pool to the south half through the corridor without crossing it. It sees the traffic
+between the two partitions of one side and their banks. The narrowest section between the
+north end of a lane and the corridor is beside the north bank pair, so the lane is counted at
+the corridor's north edge too.
+
+Tracks follow the kit's pitches, which the flow's track grid uses unchanged: 0.48 um on Metal2
+and Metal4, 0.42 um on Metal3 and Metal5, 3.28 um on TopMetal1. Across the west lane that is
+263.04 / 0.48 = 548 tracks on each of Metal2 and Metal4 and 80 on TopMetal1. The via stacks of
+the four TopMetal1 straps in each lane take about six tracks of Metal2 and of Metal4 each, and
+every strap two of TopMetal1. The corridor holds 203.28 / 0.42 = 484 tracks per layer, each end
+of the strip 187 and the mouth 81. Over a bank column only Metal5 is free. The two pairs give
+2 x 2,009 = 4,018 Metal5 tracks, but the via stacks from the top's TopMetal1 straps to the
+banks' supply pins (see Power) block a track wherever they meet it, and only 1,680 tracks (42%)
+cross a column clear. ``make cut-report`` counts the tracks on the database's own track grid,
+less the supply wires, via stacks and obstructions near the line, and gets the figures in the
+budget below.
+
+Nets by interface
+~~~~~~~~~~~~~~~~~
+
+We count the nets from the ports of ``snowbell`` and ``chan_group`` and the units of the top,
+with every unit where the floorplan puts it: the ingress, credit and status counters of
+``top_ingress`` with the ingress at the north end of the west lane, ``top_egress`` at the north
+end of the east lane, ``reg_file`` and the clock and reset logic in the corridor west of the
+pool's centre, and the pool stages as in the table above, with the return registers of a column
+at the corridor's level. A bus to several loads is one net per bit. A landing FIFO's head
+(valid, write, bank, row, mask and data, 50 bits) goes to all eight arbiters, each grant returns
+to the FIFO, and a bank's output register (valid, group and data, 35 bits) goes to the four
+return registers of its column. The clock, ``scan_en`` and ``test_mode`` count as one net each.
+The top's own scan segment is stitched after placement and is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 8 8 8 8 8 8 8
 
    * - Signals
-     - Row 1
-     - Row 2
-     - Row 3
-     - Row 4
-   * - Ingress beat, common (32 data, sop, 2 slot), and a valid per partition beyond the row
-     - 39
-     - 37
-     - 37
-     -
-   * - Credit pulses, 4 per partition beyond the row
-     - 16
-     - 8
-     - 8
-     -
-   * - Egress, 27 per partition of the far pair, or the two merged lanes
-     - 54
-     - 54
-     - 54
-     -
-   * - Pool requests of the far pair in each direction (49 bits and a pop each)
-     -
-     - 200
-     - 200
-     -
-   * - Pool returns to the far channel (33 bits per partition)
-     -
-     - 132
-     - 132
-     -
-   * - Configuration of the pair on that side (39 common, 2 valids, 33 merged answer)
-     -
-     - 74
-     - 74
-     -
-   * - Control between ``reg_file`` and the north strip (estimate)
-     - 40
-     - 40
+     - Lane W mid
+     - Lane E mid
+     - Lane W north
+     - Lane E north
+     - Corridor
+     - Metal5, each column
+     - Strip W end
+     - Strip E end
+     - Mouth
+   * - North pins over the columns (8 ingress, 12 credit, 28 egress)
      -
      -
-   * - Clocks, resets, ``frame_sync``, scan (estimate)
-     - 10
+     -
+     -
+     -
+     -
+     - 20
      - 28
-     - 26
+     -
+   * - West ports (APB, ``rst_n``, ``scan_in``, ``scan_out``)
+     - 8
+     -
+     - 8
+     -
+     -
+     -
+     -
+     -
+     - 102
+   * - ``clk``, ``scan_en``, ``test_mode``
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+     -
+     -
+     -
+     - 3
+   * - Ingress beat (35 common, ``in_valid`` per partition)
+     - 36
+     - 35
+     - 37
+     - 35
+     - 36
+     - 1
+     -
+     -
+     -
+   * - Credit pulses (4 per partition)
+     - 4
+     -
+     - 8
+     -
+     - 4
+     - 4
+     -
+     -
+     -
+   * - Drop, overrun and bad-channel counters to ``reg_file``
+     -
+     -
+     - 412
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Channel map, credit control, owner table
+     -
+     -
+     - 200
+     - 64
+     - 64
+     -
+     -
+     -
+     -
+   * - Partition egress (27 per partition)
+     -
+     - 27
+     -
+     - 54
+     - 27
+     - 27
+     -
+     -
+     -
+   * - Configuration (39 common, a valid and a 33-bit answer per partition)
+     - 39
+     - 39
+     - 73
+     - 73
+     - 107
+     -
+     -
+     -
+     -
+   * - Resets and ``frame_sync``
+     - 1
+     - 1
+     - 5
+     - 4
+     - 6
+     -
+     -
+     -
+     -
+   * - Pool requests (4 x 50 head bits, and the grants)
+     - 204
+     - 204
+     - 208
+     - 208
+     - 208
+     - 8
+     -
+     -
+     -
+   * - Bank outputs to the return registers (35 per bank)
+     - 70
+     - 70
+     - 70
+     - 70
+     -
+     -
+     -
+     -
+     -
+   * - Returns to the return landing registers (33 per partition and column)
+     - 33
+     - 33
+     - 66
+     - 66
+     - 132
+     -
+     -
+     -
+     -
+   * - Scan links between partitions (8 per link)
+     -
+     -
+     -
+     - 8
+     - 8
+     - 16
+     -
+     -
      -
    * - Total
-     - 159
-     - 573
-     - 531
-     - 0
-   * - Share of the pool column's 975 tracks
-     - 16%
-     - 59%
-     - 54%
-     -
+     - 398
+     - 412
+     - 1,090
+     - 585
+     - 595
+     - 56
+     - 20
+     - 28
+     - 105
 
-The pool returns cannot be merged, because both partitions of a pair can get a word in the
-same cycle. The configuration answers can, because the configuration port serves one access
-at a time, so the answers of each pair are merged before they cross. The egress of groups 0
-and 2 (and of groups 1 and 3) is merged into one lane in channel N, because the two groups
-own alternate cycles. With nothing common or merged, the data buses alone would put about
-610 signals across each of rows 2 and 3. Row 2 is the busiest. Against the 975 tracks of the
-pool column it stands at about 60%, but the gap's Metal2 and Metal4 also carry the local nets of
-the logic placed there, and the global routes of the records ``snowbell_route`` and
-``snowbell_tracks`` needed the TopMetal1 tracks over the partitions beside the pool as well. The
-check is a top-level global route without overflow. The global route of the implemented top (record ``snowbell_tracks``,
-route q) put 836 nets across row 2 and 848 across row 3 in the pool column, well above this
-count, because the placer puts bank-port and return logic in and beside the gap (design review,
-row 17).
+For example, the pool requests cross the west lane at mid-height as the heads of groups 0 and
+2, each of which reaches the banks in the other half of the lane (2 x 50), the heads of groups
+1 and 3, which reach banks 0 and 1 north of the line and banks 2 and 3 south of it (2 x 50), and
+four grants.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Cut
+     - Nets by interface
+     - Tracks
+     - Share
+     - Nets on placement b
+     - Share
+   * - West lane, mid-height
+     - 398
+     - 1,118
+     - 36%
+     - 350
+     - 31%
+   * - East lane, mid-height
+     - 412
+     - 1,117
+     - 37%
+     - 457
+     - 41%
+   * - West lane, corridor's north edge
+     - 1,090
+     - 1,142
+     - 95%
+     - 665
+     - 58%
+   * - East lane, corridor's north edge
+     - 585
+     - 1,139
+     - 51%
+     - 570
+     - 50%
+   * - Corridor
+     - 595
+     - 966
+     - 62%
+     - 487
+     - 50%
+   * - Metal5 over the west column
+     - 56
+     - 1,680
+     - 3%
+     - 749
+     - 45%
+   * - Metal5 over the east column
+     - 56
+     - 1,680
+     - 3%
+     - 749
+     - 45%
+   * - North strip, west end
+     - 20
+     - 372
+     - 5%
+     - 51
+     - 14%
+   * - North strip, east end
+     - 28
+     - 372
+     - 8%
+     - 13
+     - 3%
+   * - Mouth of the west channel
+     - 105
+     - 160
+     - 66%
+     - 102
+     - 64%
+
+The counts on placement b are those of ``make cut-report`` on its placed database
+(``3_place.odb``), which counts a net by the places of its pins, not by its route. A net split
+by repeaters is counted as several nets there.
+
+The global route takes 20% off Metal2, 30% off Metal3 and 5% off Metal5
+(``GLOBAL_ROUTE_ADJUSTMENTS``), which leaves about 1,010 tracks in a lane and about 800 in the
+corridor. By interface the corridor then stands at about 75% of what the router can use, and
+one cut does not fit at all. The west lane at the corridor's north edge carries everything
+between the north end of the lane and the corridor, and 412 of its 1,090 nets are the 24 drop
+and overrun counters and the bad-channel counter of ``top_ingress``, which ``reg_file`` reads.
+The counters are updated from a few event registers (drop, overrun, bad and the channel number,
+seven nets), so with the counters at the corridor's level beside ``reg_file`` the cut carries
+1,090 - 412 + 7 = 685 nets, 60% of its tracks. The placer finds such a place by itself: on
+placement b the cut carries 665 nets.
+
+Over the bank columns the placed count is far above the interface count. A query of the same
+database by driver finds 269 of the 749 nets driven by buffers and 182 by flops, most of them
+bank request registers whose buffers stayed in the other lane (see Pool stages), about 190 by
+logic gates, and 82 by partition pins (33 outputs each of groups 1 and 3, the width of a
+configuration answer, and the scan links of groups 0 and 2). Together they take 45% of the clear
+Metal5 tracks, which still leaves room.
+
+The mouth is 64% full with 102 nets (the 105 west ports less ``paddr[1:0]`` and ``penable``,
+which the netlist leaves without a load). Those nets then run 1,125 um along the channel. The channel holds
+no rows, and ``pdn_clip.tcl`` removes the TopMetal1 straps over it, so no via stack closes
+their tracks on the way to the corridor.
+
+The check is the global route. On placement b it finished with no overflow on any layer, at 21%
+usage, before the detailed route was started.
 
 Clocks
 ------
 
-``clk`` enters on the west edge at the mouth of the west plain channel and runs 780 um through
-it to one root in the central band. Balanced branches go from the root to the four partition
-clock pins, the two bank channels, the north strip and the central band itself. The four
-partition branches are each about 935 um long (Manhattan), so the tree is symmetric about
-the root.
+``clk`` enters on the west edge at the mouth of the west plain channel and runs along the
+channel to a buffer where the channel meets the west lane, at the corridor's level. The tree
+builder makes two trees from there, one over the partitions' clock pins, the bank clock pins
+and the clock gates (56 sinks on placement b) and one over the top's registers (1,702 sinks).
+Every sink is in the pool column or on its edges, so both trees stay in it. The builder chooses
+its own branch points, and on placement b the first one of the tree over the partitions and
+banks stands at x = 1,815 um, at the corridor's level, rather than at the pool's centre. Three
+hooks in ``flow/snowbell/clock.tcl`` then change what the builder made:
 
-Each partition pin is served earlier than the top's registers by the partition's own
-insertion delay, which is read from its slow timing view. The partition's registers then see
-the same mean arrival as the top's registers, which is what the port budgets assume. The
-insertion delay comes from the abstract, so the resulting skew is an estimate until flat
-timing measures it.
+- Every clock pin more than 150 um from its tree buffer (``CLOCK_SINK_REACH``) gets a buffer of
+  its own beside it, because on this sparse top the builder leaves some buffers driving sinks
+  more than a millimetre away at about 0.3 ns of slew (155 buffers on placement b).
+- Each bank's clock pin is moved two buffer levels up its branch (``BANK_CLOCK_LEVELS``), so the
+  bank is clocked earlier than its registers. This gives the read hop its margin and takes part
+  of the SRAM's input hold.
+- A delay cell (``sg13g2_dlygate4sd3_1``) goes in front of every lockup latch that a partition
+  pin feeds (24 on placement b). The latch closes on the rising edge of the top's tree, which
+  reaches it about 0.4 ns after the partition's ``scan_out`` has changed at the slow corner, and
+  the route stage's hold repair left those paths at -0.22 ns. They have about 4 ns of setup
+  slack.
 
-The eight bank clock pins are balanced 0.5 ns ahead of the registers in the bank channels.
-This gives the read hop its margin and takes 0.5 ns off the SRAM input hold. Each bank clock
-pin has its own driver close by, and its slew is held to 0.19 ns at the slow corner.
+The port budgets are set against the mean clock arrival at each level's own registers. A
+partition's timing views are written with its clock propagated, so every arc carries its
+insertion delay, and the top's timing and repair see the partitions through them. On the
+global route of placement b the top met setup by +0.005 ns at the slow corner and hold by
++0.100 ns at the slow corner and +0.025 ns at the fast one. The skew across the boundary is
+measured by flat timing across both levels (planned).
+
+The bank clock slew must stay at 0.19 ns or less at the slow corner, so that the SRAM's hold
+requirement stays on the table row used above. Moving a bank pin up the tree puts it on a buffer
+that also drives other branches (banks 0 and 1 share one on placement b), so the slew at the
+bank pins is checked on the routed layout (planned).
 
 ``pclk`` reaches only ``apb_bridge``. The crossings between ``clk`` and ``pclk`` are the
 four-phase handshake of the APB bridge, whose address and data sit in hold registers that are
@@ -762,32 +1144,32 @@ inside the ``clock_gate`` wrapper. In ``shift`` ``test_mode`` holds every gate o
 Resets
 ------
 
-Each reset asserts asynchronously and deasserts through a two-stage synchroniser.
-``rst_n`` is synchronised at the clock root and then reaches every unit through a four-stage
-reset pipeline. Every stage asserts asynchronously and releases one cycle after the one
-before, so the release crosses the die one register stage at a time. The last stage, placed
-in each bank channel, drives the ``rst_n`` pins of the two partitions on that side and the
-pool logic there. ``presetn`` is synchronised on ``pclk`` inside ``apb_bridge``. The
+Each reset asserts asynchronously and deasserts through a two-stage synchroniser. ``rst_n``
+is synchronised once and then reaches every unit through a four-stage reset pipeline. Every
+stage asserts asynchronously and releases one cycle after the one before, so the release
+crosses the die one register stage at a time. The first three stages are shared, and the last
+one has a register for each partition's ``rst_n`` and for each unit of the top. ``presetn`` is synchronised on ``pclk`` inside ``apb_bridge``. The
 asynchronous paths are bounded at 8.0 ns with ``set_max_delay``. In ``shift`` ``test_mode``
 holds both resets inactive.
 
 What each reset alone does, and the minimum length of each, is specified in :doc:`interface`.
 The lengths come from the depths above. ``rst_n`` covers the two-stage synchroniser, the
-four-stage pipeline and the synchronisation of the core's reset state to ``pclk``. ``presetn``
+reset pipeline and the synchronisation of the core's reset state to ``pclk``. ``presetn``
 covers its synchroniser and the return of the four-phase handshake.
 
 Scan
 ----
 
-Every flop is a scan flop. The partition has eight ``clk`` chains of equal length. Top chains
-0 to 7 each run through a top segment and then through chain k of groups 0, 1, 2 and 3 in
-turn, and end at ``scan_out[k]``. A lockup latch, transparent while ``clk`` is low, sits
-wherever a chain leaves one level for the other. Chain 8 holds the ``pclk`` flops of
-``apb_bridge``. No chain ends on the first stage of a synchroniser. ``scan_out`` is driven low
-until the chains are stitched.
-
-Chain k crosses rows 2 and 3 on its way from group 1 to group 2, and row 3 again from group 3
-to the west pins. Those wires are counted in the routing table.
+Every flop is a scan flop. The partition has eight ``clk`` chains of equal length. Top chain k
+(0 to 7) runs from ``scan_in[k]`` through chain k of groups 0, 1, 2 and 3 in turn, then through
+a top segment to ``scan_out[k]``. A ``scan_lockup`` latch (``sg13g2_dllrq_1``, transparent
+while ``clk`` is low) follows each partition. The links between the partitions, the latches and
+the connection from the last latch to ``scan_out[k]`` are in the top's RTL, so the top's
+equivalence check compares every partition pin. Only the top segment, between the latch after
+group 3 and ``scan_out[k]``, is stitched by the flow, after global placement
+(``flow/snowbell/scan.tcl``), as a snake over the clk flops in eight strips from west to east.
+On placement b each top segment holds 434 or 435 flops. Chain 8 holds the 90 ``pclk`` flops of
+``apb_bridge``. No chain ends on the first stage of a synchroniser.
 
 Power
 -----
@@ -799,40 +1181,56 @@ Power
    * - Level
      - Grid
    * - ``chan_group``
-     - Metal1 rails on every row, Metal5 straps, and TopMetal1 straps 4 um wide, VDD and VSS
-       alternating every 60 um, that are the block's supply pins
+     - Metal1 rails on every row, Metal5 straps 2 um wide, and TopMetal1 straps 4 um wide, VDD
+       and VSS alternating every 60 um, that are the block's supply pins
    * - ``snowbell``
-     - Metal1 rails in its standard-cell areas. TopMetal1 straps 2.2 um wide, VDD and VSS
-       alternating every 60 um from the middle of the gap, so that one of each stands in the
-       gap and the rest over the banks and channels; they end at the partitions. Metal5
-       stripes 3 um wide over the banks, VDD and VSS alternating every 18 um, joined to the
-       banks' Metal4 pins and to the TopMetal1 straps. TopMetal2 straps 6 um wide across the
-       whole die from west to east, VDD and VSS alternating every 20 um.
+     - Metal1 rails on the rows of the pool column. TopMetal1 straps 2.2 um wide, VDD and VSS
+       alternating every 60 um, over the pool column outside the banks (``pdn_clip.tcl`` cuts
+       them off over the partitions and the plain channels). TopMetal1 straps 4 um wide over
+       each whole bank column, VDD and VSS alternating every 20 um. TopMetal2 straps 6 um wide
+       across the whole die from west to east, VDD and VSS alternating every 20 um.
 
-The TopMetal2 straps join each partition's TopMetal1 pins where they cross them, and the banks
-through the Metal5 stripes. The banks' ``VDDARRAY`` pins are joined to VDD. The top is fed at
-the ends of its TopMetal2 straps on the west and east edges, where the chip's grid joins.
-The top's TopMetal1 power stays in the same columns over the whole pool column, so it costs
-the same tracks in every region and a signal that runs north over a bank never meets a strap.
+The TopMetal2 straps join each partition's TopMetal1 pins where they cross them, and the top's
+TopMetal1 straps. The top is fed only at the ends of its TopMetal2 straps on the west and east
+edges, where the chip's grid joins. ``flow/snowbell/power_sources.py`` writes those feed
+points from the floorplan database for the sign-off's IR analysis.
 
-The IR limit of 3% per rail is split as 2% at the top and 1% in a partition, because the
-drops of the two levels add. At 1.2 V these are 24 mV and 12 mV. For a first check we take
-about 60 mW at the typical corner (estimate). About 24,000 scan flops at about 30 fJ a cycle
-take 83 mW ungated and about 40 mW with the slot contexts gated, the logic adds about 10 mW,
-and the banks 6 mW for 1.33 accesses a cycle at 36 to 42 pJ each (typical SRAM Liberty). That
-is about 50 mA per rail. A strap fed at both ends with an even load drops IR/8 at its middle.
-With 50 straps per net of 0.0145 ohm/sq x 3,218 um / 6 um = 7.8 ohm each, the TopMetal2 drop
-is 1.0 mA x 7.8 ohm / 8 = 1.0 mV. In a partition a Metal1 rail is tapped every 120 um by the
-TopMetal1 straps of its net, and the drop along it is a few tens of microvolts. So both levels should stay well
-inside their shares even at ten times this power, and the grid is sized by the joins and the
-via arrays rather than by the drop. Currents are also far below the technology LEF's DC
-limits.
+Turned banks
+~~~~~~~~~~~~
+
+Turned, a bank's Metal4 supply pins run east to west, parallel to TopMetal2, so the TopMetal2
+straps cannot reach them directly. ``VDD!`` and ``VSS!`` lie in the 39 um strip along the pin
+edge, and ``VDDARRAY!`` and more ``VSS!`` pins cover the rest of the bank. The plan reached the
+banks with TopMetal1 straps over the 39 um strip of each column alone, which would leave every
+``VDDARRAY!`` pin unconnected (:doc:`design_review`, row 26). So the TopMetal1 straps run north
+to south over the whole width of each bank column, with a via stack through Metal5 wherever a
+strap crosses a pin of its own net, and meet the TopMetal2 straps above. ``VDDARRAY!`` is joined
+to VDD. Nothing crosses a bank column from north to south, so the straps take no track that a
+signal needs, but their via stacks close Metal5 tracks over the banks, which the cut count
+above includes.
+
+IR drop
+~~~~~~~
+
+The IR limit of 3% per rail is split as 2% at the top and 1% in a partition, because the drops
+of the two levels add. At 1.2 V these are 24 mV and 12 mV. The top's share is counted from the
+TopMetal2 strap ends and the partition's from its TopMetal1 pins. For a first check we take
+about 60 mW at the typical corner (estimate). About 24,400 scan flops at about 30 fJ a cycle
+take about 84 mW ungated and about 40 mW with the slot contexts gated, the logic adds about
+10 mW, and the banks 6 mW for 1.33 accesses a cycle at 36 to 42 pJ each (typical SRAM view,
+estimate). That is about 50 mA per rail. A strap fed at both ends with an even load drops IR/8
+at its middle. With about 50 straps per net of 0.0145 ohm/sq x 3,175 um / 6 um = 7.7 ohm each, the
+TopMetal2 drop is 1.0 mA x 7.7 ohm / 8 = 1.0 mV. In a partition a Metal1 rail is tapped every
+120 um by the TopMetal1 straps of its net, and the drop along it is a few tens of microvolts.
+So both levels should stay well inside their shares even at ten times this power, and the grid
+is sized by the joins and the via arrays rather than by the drop. Currents are also far below
+the technology LEF's DC limits.
 
 The TopMetal2 straps are 6 um wide, so the kit's TM2.bR rule applies. Lines wider than 5 um
 that run side by side for more than 50 um must be at least 5 um apart. The straps are 14 um
 apart, and the top has no ring. The kit's DRC deck writes this rule with shielding on, so two
 wide lines that face each other hide one another and the deck passes them. The project's own
-check (scripts/check_tm2_spacing.py) measures without shielding.
+check (``scripts/check_tm2_spacing.py``) measures without shielding.
 
 Verification of these figures
 -----------------------------
@@ -845,27 +1243,30 @@ Verification of these figures
      - Checked by
    * - Throughput of 12 samples every 8 cycles, 71.8-cycle sender pacing
      - Bench run ``workload``
-   * - Seven-cycle round trip for all 32 pairs, order under contention
+   * - Seven-cycle round trip for all 32 pairs, reads from both columns in one cycle, order
+       under contention
      - ``tests/pool``
-   * - Utilization, aspect ratio, pin sides and heights, macro orientation, chains, routing
-       layers
-     - ``scripts/check_floorplan.py``
-   * - Read hop, SRAM hold, port budgets in all four copies, every pool stage
+   * - Utilization, aspect ratio, pin sides and heights, bank orientation and columns, lanes,
+       corridor and strip, keep-outs, chains, routing layers
+     - ``scripts/check_floorplan.py``, which ``make check-floorplan-selftest-top`` must see fail
+       on a turned and a moved bank
+   * - Cut-line counts
+     - ``make cut-report``, and the global route without overflow (placement b)
+   * - Slack of every pool stage
+     - ``make pool-report`` at placement, flat timing across both levels (planned)
+   * - Read hop, SRAM hold, port budgets in all four copies
      - Flat timing across both levels (planned)
-   * - Track count across the rows
-     - Top-level global route without overflow (planned)
-   * - Bank clock slew, IR drop, TM2.bR spacing
+   * - Bank clock slew, IR drop, TM2.bR spacing, grid connection of every bank supply pin
      - Sign-off and the project's own layout scripts (planned)
 
 Risks
 -----
 
-The floorplan carries the risk. The read hop has 1.7 ns at the slow corner, and it depends on
-the early bank clock and on the output registers staying beside the pins. Row 2 needs about
-three quarters of its usable tracks, and the margins beside the bank columns are the only
-reserve without widening the die. The 105 west pins fill the mouth of a 35 um channel at one
-pin per track on two layers, and their 780 um run through that channel shares it with the
-clock. The bank inputs need hold cells at the slow corner, which a flow that fixes hold only
-at the fast corner would miss. Finally the partition's size rests on ``RRC_SPAN`` and the
-per-slot context flops, so the first synthesis decides ``RRC_SPAN``, and the outline is fixed
-from the measured areas at RTL freeze.
+The floorplan carries the risk. The read hop has 1.1 ns of slack at placement with ideal clocks
+and depends on the bank output registers staying in their zones and on the early bank clock.
+The request hop from a landing FIFO to a bank request register has only 0.394 ns at
+placement b, and its long wires through the corridor are the first to suffer if the route
+detours. The buffers that stay outside the bank zones lengthen the SRAM input nets, which helps
+their hold and costs Metal5 tracks. The 105 west pins fill the mouth of a 34 um channel at one
+pin per track on two layers and share it with the clock. The bank inputs need hold cells at the
+slow corner, which a flow that fixes hold only at the fast corner would miss.

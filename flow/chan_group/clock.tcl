@@ -4,6 +4,7 @@
 # again with the tree in place moves every budget to the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+source flow/common/clock_fanout.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
