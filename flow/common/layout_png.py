@@ -113,8 +113,8 @@ congestion_layers = []
 if congestion_report:
     with open(congestion_report) as text:
         found = CONGESTION.findall(text.read())
-    if not found:
-        raise SystemExit(f"layout_png: no overflow found in {congestion_report}")
+    if not found and "overflow" not in title:
+        raise SystemExit(f"layout_png: no overflow found in {congestion_report}, and the title does not say so")
     boxes = [db.Region() for _ in CONGESTION_COLORS]
     for overflow, x0, y0, x1, y1 in found:
         level = min(int(overflow), len(CONGESTION_COLORS)) - 1

@@ -1,18 +1,22 @@
 # Bank registers beside their pins
 
-# Each bank's request, read and output registers and their clock gates go into a zone of the
-# lane along its pins, BANK_PIN_ZONE deep, so that the read hop and the SRAM input hold see short
-# wires. The global placer left the request registers of banks 0 to 3 in the east lane, 400 um
-# from their pins (placement a), and its regions can't be used here: it counts every bank in each
-# region's fixed area and diverges (placement b). So the registers are moved into the zone after
-# global placement, each to the nearest point, and detailed placement legalises them there.
+# Each bank's request, read and output registers and their clock gates are placed in a zone of
+# the lane along its pins, BANK_PIN_ZONE deep, and held there through global placement, so that
+# the read hop and the SRAM input hold see short wires and the bank's muxes and buffers gather in
+# the same lane. The global placer's own regions can't serve: it counts every bank in each
+# region's fixed area and diverges (placement b). Registers moved into the zones after global
+# placement left their muxes and buffers in the other lane, and about 750 nets crossed each bank
+# column on Metal5 (placement b).
+#
+# A register that meets a bank pin stands level with it, nearest the bank; the rest of a bank's
+# registers stand level with the middle of its pins. Detailed placement legalises them later.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo_x [expr {round(6 * 0.48 * $dbu)}]
-set halo_y [expr {round(3.78 * $dbu)}]
+set row [expr {round(3.78 * $dbu)}]
 set zone [expr {round($::env(BANK_PIN_ZONE) * $dbu)}]
 
-set zones [dict create]
+set banks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} {
     continue
@@ -20,38 +24,71 @@ foreach inst [$block getInsts] {
   if {![regexp {u_bank(\d+)} [$inst getName] -> number]} {
     error "bank_zones: [$inst getName] has no bank number"
   }
-  set box [$inst getBBox]
-  set y0 [expr {[$box yMin] + $halo_y}]
-  set y1 [expr {[$box yMax] - $halo_y}]
-  if {$number < 4} {
-    set x1 [expr {[$box xMin] - $halo_x}]
-    dict set zones $number [list [expr {$x1 - $zone}] $y0 $x1 $y1]
-  } else {
-    set x0 [expr {[$box xMax] + $halo_x}]
-    dict set zones $number [list $x0 $y0 [expr {$x0 + $zone}] $y1]
-  }
+  dict set banks $number $inst
 }
-if {[dict size $zones] != 8} {
-  error "bank_zones: [dict size $zones] banks found"
+if {[dict size $banks] != 8} {
+  error "bank_zones: [dict size $banks] banks found"
 }
 
-set moved 0
-set distance 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_pool\.g_bank\\\[(\d+)\\\]\.} [$inst getName] -> number]} {
-    continue
+# Height of the bank pin that a register meets, if any
+proc bank_pin_height {inst bank} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $bank} {
+        lassign [$other getAvgXY] found x y
+        return $y
+      }
+    }
   }
-  lassign [dict get $zones $number] x0 y0 x1 y1
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set new_x [expr {min(max($x, $x0), $x1 - $width)}]
-  set new_y [expr {min(max($y, $y0), $y1 - $height)}]
-  if {$new_x != $x || $new_y != $y} {
-    $inst setLocation $new_x $new_y
-    incr moved
-    incr distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  return ""
+}
+
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pool\.g_bank\\\[(\d+)\\\]\.} [$inst getName] -> number]} {
+    dict lappend members $number $inst
   }
 }
-puts [format "bank_zones: %d registers moved into the zones at the bank pins, %.0f um in all" \
-  $moved [expr {double($distance) / $dbu}]]
+
+set held 0
+dict for {number bank} $banks {
+  set box [$bank getBBox]
+  set west [expr {$number < 4}]
+  set edge [expr {$west ? [$box xMin] - $halo_x : [$box xMax] + $halo_x}]
+  set heights {}
+  set placed {}
+  foreach inst [dict get $members $number] {
+    set y [bank_pin_height $inst $bank]
+    if {$y ne ""} {
+      lappend heights $y
+    }
+    lappend placed [list $inst $y]
+  }
+  set middle [expr {[llength $heights] ? [tcl::mathop::+ {*}$heights] / [llength $heights] : ([$box yMin] + [$box yMax]) / 2}]
+  # Registers fill each row from the bank outwards
+  set used [dict create]
+  foreach entry $placed {
+    lassign $entry inst y
+    if {$y eq ""} {
+      set y $middle
+    }
+    set width [[$inst getMaster] getWidth]
+    set y [expr {[$box yMin] + (($y - [$box yMin]) / $row) * $row}]
+    set y [expr {min(max($y, [$box yMin] + $row), [$box yMax] - 2 * $row)}]
+    set filled [expr {[dict exists $used $y] ? [dict get $used $y] : 0}]
+    while {$filled + $width > $zone} {
+      set y [expr {$y + $row}]
+      set filled [expr {[dict exists $used $y] ? [dict get $used $y] : 0}]
+    }
+    dict set used $y [expr {$filled + $width}]
+    set x [expr {$west ? $edge - $filled - $width : $edge + $filled}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "bank_zones: $held registers held at the bank pins for global placement"

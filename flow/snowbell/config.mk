@@ -51,6 +51,7 @@ export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopM
 # Global routing sets its own adjustments in the routing hook (flow/snowbell/eco.tcl). TopMetal1
 # needs none since its tracks are at the technology pitch (see the track script).
 export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0
+export BANK_METAL5_ADJUSTMENT = 0.6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 # The route stage repairs design rules, setup and hold on the global route's parasitics, with an
 # incremental route after each.
@@ -62,6 +63,7 @@ export MARGIN_KEEPOUT = 1
 # Placement
 # The scan chains' top segments are stitched once global placement has spread the flops.
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = flow/snowbell/bank_zones.tcl
 export POST_GLOBAL_PLACE_TCL = flow/snowbell/scan.tcl
 # With the banks turned, the detailed placer's improvement pass found 2,504 overlaps in the legal
 # placement that detailed_placement had just made and stopped with an internal error (placement a

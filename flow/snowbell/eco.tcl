@@ -49,6 +49,24 @@ detailed_placement
 check_placement
 
 # Layer adjustments for global routing
+# Over a bank column only Metal5 runs east to west, and the via stacks from the bank grid's
+# TopMetal1 straps to the banks' supply pins leave about 42% of its tracks clear across a column
+# (runs/snowbell_cuts.rst). The global router counts the full layer there, so Metal5 over the
+# columns is derated by BANK_METAL5_ADJUSTMENT; the detailed route of placement b left 2,659 of
+# its 2,759 markers after six iterations as Metal5 shorts over the columns.
+set block [ord::get_db_block]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
+    set box [$inst getBBox]
+    lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach column $columns {
+  set_global_routing_region_adjustment [lmap value $column {ord::dbu_to_microns $value}] \
+    -layer Metal5 -adjustment $::env(BANK_METAL5_ADJUSTMENT)
+}
+puts "eco: Metal5 over [llength $columns] banks derated by $::env(BANK_METAL5_ADJUSTMENT)"
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

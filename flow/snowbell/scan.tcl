@@ -3,8 +3,12 @@
 # Chains 0 to 7 run through chain k of groups 0 to 3 and their lockup latches, which the RTL
 # holds, and end in a top segment of clk flops stitched here between the last latch and
 # scan_out[k]. Chain 8 holds the pclk flops.
-# Bank registers go to their zones before the chains are ordered
-source flow/snowbell/bank_zones.tcl
+# Bank registers, held at their pins through global placement, are released to the detailed placer
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_pool\.g_bank\\\[\d+\\\]\.} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 source flow/common/scan_chains.tcl
 
 set block [ord::get_db_block]

@@ -1,0 +1,147 @@
+Top on the second floorplan
+===========================
+
+The top was taken through placement, clock tree and global route on the second floorplan
+(``flow/snowbell/floorplan.tcl``): the banks turned and back to back in the middle of the pool
+column, lanes of 263 um between the bank columns and the partitions, a 203 um corridor at the
+level of the plain channels and a 79 um north strip. The partition views came from partition
+run h (its new outline, 1125.12 x 967.68 um). Each placement is a ``FLOW_VARIANT`` of the top,
+eight threads, RTL of commit 59758a0 (scan links in the RTL). Slack is from
+``make snowbell-stage-report REPORT_STAGE=5_1_grt`` (clocks propagated, global-route
+parasitics), the pool stages from ``make pool-report`` and the cut counts from
+``make cut-report``.
+
+Placement a
+-----------
+
+The floorplan as first written, with the stock placement. The detailed placer's improvement
+pass stopped on it::
+
+    [INFO DPL-0314] Found 3271 site alignment problems.
+    [INFO DPL-0311] Found 2504 overlaps between adjacent cells.
+    Error: detail_place.tcl, 38 bad optional access
+
+``detailed_placement`` itself had just legalised every cell (21,567 of 21,567), so the top now
+runs without the improvement pass (``ENABLE_DPO = 0``). The global route then had no overflow
+on any layer (19% usage) and the slack was +0.070 ns setup and -0.014 ns hold at slow. But the
+placer had put the request registers of banks 0 to 3 in the east lane, about 400 um from their
+pins, and split their output registers over both lanes. The read hop of bank 0 kept 0.426 ns.
+The APB bridge and the reset synchronisers sat in the west plain channel.
+
+Placement b
+-----------
+
+Three changes. The plain channels lost their rows and their TopMetal1 straps
+(``flow/snowbell/rows.tcl``, ``pdn_clip.tcl``), since the straps' via stacks closed tracks that
+the 105 west pins need. The global placer's regions were tried for the bank registers first and
+diverged::
+
+    [INFO GPL-0017] Fixed instances area:       695085.754 um^2
+    [INFO GPL-0019] Utilization:                    -0.845 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+It counts every bank in each region's fixed area. So ``flow/snowbell/bank_zones.tcl`` moves
+each bank's registers into a 40 um zone along its pins after global placement. Third, the
+route stage's hold repair could not take the lockup latches after the partitions (-0.218 ns at
+slow): the latch closes on the top's register tree, 0.4 ns after the partition's
+``scan_out`` changes. ``flow/snowbell/clock.tcl`` puts a delay cell in front of each latch that
+a partition feeds (24 of them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement b, global route
+     - Before the delay cells
+     - After
+   * - Setup, slow
+     - -0.004 ns
+     - +0.005 ns
+   * - Hold, slow
+     - -0.218 ns
+     - +0.100 ns
+   * - Hold, fast
+     - -0.179 ns
+     - +0.025 ns
+   * - Overflow
+     - 0
+     - 0 (21% usage)
+
+The read hop rose to 1.100 to 1.334 ns by bank, and stage 1-2 (landing FIFO to bank request)
+is the tightest pool stage at 0.394 ns (placement, ideal clocks).
+
+The detailed route of placement b, twelve threads, was stopped after eight iterations because
+it was not converging::
+
+    [INFO DRT-0199]   Number of violations = 29007.
+    [INFO DRT-0199]   Number of violations = 17187.
+    [INFO DRT-0199]   Number of violations = 16772.
+    [INFO DRT-0199]   Number of violations = 3746.
+    [INFO DRT-0199]   Number of violations = 3080.
+    [INFO DRT-0199]   Number of violations = 2759.
+    [INFO DRT-0199]   Number of violations = 2539.
+    [INFO DRT-0199]   Number of violations = 2270.
+    [INFO DRT-0199]   Number of violations = 2073.
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Short               19     30     13   1881
+
+The router's report after iteration 5 put 2,659 of its 2,759 markers over the bank columns,
+nearly all shorts between two signal nets on Metal5. Metal5 is the one east-west layer over a
+bank, and the via stacks from the bank grid's TopMetal1 straps to the banks' supply pins leave
+about 42% of its tracks clear across a column (``runs/snowbell_cuts.rst``), which the global
+router does not see. And about 750 nets crossed each column where the interfaces need about
+60: moved alone, the bank registers had left their muxes and buffers where the global placer
+had put them, often in the other lane.
+
+Placements c and d
+------------------
+
+Two fixes follow. The global route derates Metal5 over each bank by 0.6
+(``BANK_METAL5_ADJUSTMENT``, ``flow/snowbell/eco.tcl``), and the bank registers are held in
+their zones while a second global placement, started from the first one's result, brings the
+rest of the pool after them. Placement c had only the derating, on placement b's cells, and its
+global route had to work off overflow over the columns.
+
+Placement d held the registers after the first global placement and ran a second one from its
+result. Timing-driven, the second one stopped in the resizer (``RSZ-2008 buffering pin
+_20737_/Y: wire step options empty``); driven by routability alone, it diverged
+(``GPL-0305``) with the wire length growing fivefold.
+
+Placement e
+-----------
+
+``flow/snowbell/bank_zones.tcl`` now places each bank's registers before global placement, level
+with the bank pin that each one meets, and holds them there through it as fixed cells; the
+scan hook releases them to the detailed placer. Everything else is placed around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement b
+     - Placement e
+   * - Global route overflow
+     - 0
+     - 0 (Metal5 over the banks derated by 0.6)
+   * - Setup, slow (ns)
+     - +0.005
+     - +0.026
+   * - Hold, slow and fast (ns)
+     - +0.100, +0.025
+     - +0.206, +0.050
+   * - Pool stage 1-2, placement (ns)
+     - 0.394
+     - 1.200
+   * - Read hop, worst bank (ns)
+     - 1.100
+     - 1.394
+   * - Nets across each bank column (cut report)
+     - 749
+     - 402
+   * - Nets across the corridor
+     - 487
+     - 502
+
+The 402 nets across a column are nets with pins on both sides; most are the landing FIFO heads
+of the far partitions and the far column's returns, which the global route now takes through
+the corridor where it can. ``runs/snowbell_congestion.png`` shows the global route's overflow
+at its tenth extra iteration, over the banks, which the later iterations removed.
