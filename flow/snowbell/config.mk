@@ -56,6 +56,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The route stage repairs design rules, setup and hold on the global route's parasitics, with an
 # incremental route after each.
 export SKIP_INCREMENTAL_REPAIR = 0
+# The route stage's repair works on the global route's parasitics, which came out 0.22 ns kinder
+# than the detailed route's at the slow corner (placement e: +0.026 ns against -0.191 ns
+# extracted), and the router can't take back an ECO on this top (DRT-1010 at the partitions'
+# pins). So its repair keeps that much more margin for setup, and 0.1 ns for hold.
+export SETUP_SLACK_MARGIN = 0.25
+export HOLD_SLACK_MARGIN = 0.1
 # The die's margin and the open ring inside the partitions' outer edges are closed to routing
 # (flow/snowbell/eco.tcl), so that no net runs round the die.
 export MARGIN_KEEPOUT = 1

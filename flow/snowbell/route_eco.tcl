@@ -35,12 +35,19 @@ proc extracted {} {
   read_spef $spef
 }
 
+# Worst slack of one corner, or nothing when the corner times no path of that kind
+proc worst_slack {corner delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 proc report_worst {label} {
   foreach corner {slow fast} {
-    set setup [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack]
-    set hold [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
-    puts [format "eco %s: %s setup %.3f ns, hold %.3f ns" $label $corner \
-      [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+    puts [format "eco %s: %s setup %s ns, hold %s ns" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
   }
 }
 
@@ -51,10 +58,13 @@ report_worst before
 set worst_setup 1e9
 set worst_hold 1e9
 foreach corner {slow fast} {
-  set setup [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack]
-  set hold [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
-  set worst_setup [expr {min($worst_setup, [get_property [lindex $setup 0] slack])}]
-  set worst_hold [expr {min($worst_hold, [get_property [lindex $hold 0] slack])}]
+  set setup [worst_slack $corner max]
+  set hold [worst_slack $corner min]
+  if {$setup eq "" || $hold eq ""} {
+    error "eco: the $corner corner times no setup or no hold path"
+  }
+  set worst_setup [expr {min($worst_setup, $setup)}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
 }
 if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_MARGIN)} {
   puts "eco: setup and hold met with their margins, nothing to repair"
@@ -115,6 +125,10 @@ dict for {name net} $touched {
 puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets rerouted"
 
 global_route -end_incremental -allow_congestion
+# On this top the router stops here (DRT-1010): it reads the jogged pin-access wires at the
+# banks', partitions' and ports' pins as non-orthogonal, and routing those nets again as well did
+# not help (routes e and its repair trials in runs/snowbell_second_floorplan.rst). So the route
+# stage's repair keeps margins that leave this stage nothing to do (flow/snowbell/config.mk).
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORT)
 filler_placement $::env(FILL_CELLS)
 global_connect
