@@ -145,3 +145,61 @@ The 402 nets across a column are nets with pins on both sides; most are the land
 of the far partitions and the far column's returns, which the global route now takes through
 the corridor where it can. ``runs/snowbell_congestion.png`` shows the global route's overflow
 at its tenth extra iteration, over the banks, which the later iterations removed.
+
+Route e
+-------
+
+The detailed route of placement e, twelve threads, ran to its end with no iteration bound and
+converged: 29,523, 20,167, 19,217, 2,993, 808 and 313 violations, then 0. The antenna repair
+after it found 124 violations, then 14, and each round's route ended clean again (69 minutes in
+all)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+With one nominal extraction the routed top missed timing slightly (``eco before`` lines of
+``flow/snowbell/route_eco.tcl``)::
+
+    eco before: slow setup -0.190860 ns, hold 0.092055 ns
+    eco before: fast setup 2.942642 ns, hold -0.006404 ns
+
+The ECO's repair took setup to +0.015 ns with eleven resized cells and one hold buffer, but its
+detailed route of the touched nets stopped::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1130.4, 334.32) end=(1138.08, 335.16), layer Metal4 on net net12914
+
+The router reads back the jogged pin-access wires at the partitions' pins, the banks' pins and
+the west ports as non-orthogonal. Routing the nets of every port and partition pin again with
+the repair (1,107 nets) met the same error at the banks' pins. So the repair has to happen
+before the detailed route.
+
+Sign-off of route e
+-------------------
+
+Final stage, fill and ``signoff run signoff/snowbell.toml -j 6`` on the filled GDS. It ended
+``SIGNOFF FAIL snowbell (not signed off): 22 passed; failed: macros, routing, antenna, drc, lvs,
+levels; open: slack, electrical, record``. Routing, antenna, drc, lvs and levels failed only
+because their pending rows had nothing left under them: the routed top is clean, and the
+equivalence and RTL checks now compare every partition pin (the scan links are in the RTL). The
+rest:
+
+- macros: the partition's LEF differed from the one in the top's database on the obstructions of
+  Metal1 to Metal4. Placement e's database was made from the partition's early views (its tree
+  stage, run h); the final views of run i came later.
+- slack: setup -0.884 ns at slow, 394 of 8,298 endpoints, on the register file's read decode
+  (``u_registers.access_addr[3]`` to ``u_registers.core_rdata[7]``: one-size gates driving up to
+  194 fF, slews of 1.0 to 1.5 ns), and hold -0.008 ns at fast on one bank read enable.
+- electrical: 107 pins over the slew limit and 48 over the capacitance limit at slow (worst
+  3.825 ns at ``_16051_/A``, 470.9 fF at ``place11266/X``).
+- record: no row for the top yet.
+
+Power was 165.3 mW, IR drop within its 2% and the die 6,301,184 um2 against the goal's
+6,360,000.
+
+Placement g
+-----------
+
+The top is taken again from synthesis with the partition's final views (run i), and the
+repairs before the detailed route keep margins for the extraction: 0.4 ns of setup, 0.1 ns of
+hold and 20% of slew and load (``flow/snowbell/config.mk``).

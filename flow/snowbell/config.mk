@@ -56,12 +56,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The route stage repairs design rules, setup and hold on the global route's parasitics, with an
 # incremental route after each.
 export SKIP_INCREMENTAL_REPAIR = 0
-# The route stage's repair works on the global route's parasitics, which came out 0.22 ns kinder
-# than the detailed route's at the slow corner (placement e: +0.026 ns against -0.191 ns
-# extracted), and the router can't take back an ECO on this top (DRT-1010 at the partitions'
-# pins). So its repair keeps that much more margin for setup, and 0.1 ns for hold.
-export SETUP_SLACK_MARGIN = 0.25
+# The repairs work on estimated parasitics, which came out kinder than sign-off's extraction:
+# route e met setup at the global route (+0.026 ns) and missed it by 0.884 ns in sign-off at the
+# slow corner, on the register file's read decode, whose one-size gates drove up to 194 fF at
+# slews of 1.0 to 1.5 ns; 107 pins were over the slew limit and 48 over the capacitance limit. The
+# routed-database ECO cannot be routed back on this top (DRT-1010 at macro and partition pins), so
+# the repairs before it keep margins: 0.4 ns of setup, 0.1 ns of hold and 20% of slew and load.
+export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # The die's margin and the open ring inside the partitions' outer edges are closed to routing
 # (flow/snowbell/eco.tcl), so that no net runs round the die.
 export MARGIN_KEEPOUT = 1
