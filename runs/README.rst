@@ -389,8 +389,87 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 738,363
      - 69.5%
+   * - `chan_group_signoff_sixth`_ (h)
+     - chan_group
+     - 59758a0
+     - sign-off, second outline
+     - 0.201
+     - 
+     - 0.079
+     - 0
+     - 0
+     - 739,890
+     - 69.7%
+   * - `chan_group_signoff_sixth`_ (i)
+     - chan_group
+     - 5e32804
+     - sign-off, recorded
+     - 0.244
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 740,090
+     - 69.7%
+   * - `snowbell_second_floorplan`_ (a)
+     - snowbell
+     - 59758a0
+     - global route
+     - 0.070
+     - 
+     - -0.014
+     - 0
+     - not routed
+     - 
+     - 52.63%
+   * - `snowbell_second_floorplan`_ (b)
+     - snowbell
+     - 59758a0
+     - detailed route, stopped
+     - 0.005
+     - 0.000
+     - 0.025
+     - 0
+     - 2,073 (router)
+     - 
+     - 52.65%
+   * - `snowbell_second_floorplan`_ (e)
+     - snowbell
+     - 5e32804
+     - global route
+     - 0.026
+     - 0.000
+     - 0.050
+     - 0
+     - 
+     - 
+     - 52.65%
+   * - `snowbell_second_floorplan`_ (e)
+     - snowbell
+     - 5e32804
+     - sign-off of route e
+     - -0.884
+     - 
+     - -0.008
+     - 0
+     - 0
+     - 463,230 (top's own cells)
+     - 52.65%
+   * - `snowbell_second_floorplan`_ (g)
+     - snowbell
+     - d0bb52b
+     - global route
+     - 0.410
+     - 0.000
+     - 0.072
+     - 0
+     - 
+     - 
+     - 52.65%
 
 .. _chan_group_fill: chan_group_fill.rst
+.. _chan_group_signoff_sixth: chan_group_signoff_sixth.rst
+.. _snowbell_second_floorplan: snowbell_second_floorplan.rst
 .. _snowbell_signoff_second: snowbell_signoff_second.rst
 .. _chan_group_signoff_fifth: chan_group_signoff_fifth.rst
 .. _snowbell_signoff_first: snowbell_signoff_first.rst

@@ -80,3 +80,19 @@ removed::
 and the partition's bench passes (``signoff run signoff/chan_group.toml --only design,bench``).
 The partition's layouts and sign-off runs before this change are of commit 101ebc8; both levels
 are taken through the flow again on the changed RTL.
+
+Second change after the freeze
+------------------------------
+
+The review of the second floorplan found that the top's equivalence left the 32 partition scan
+inputs uncompared, because the links between the partitions were stitched after synthesis, and
+that with the top segment placed last ``scan_out`` would be undriven in the RTL (review rows 19
+and 25 of ``doc/design_review.rst``). Commit 59758a0 puts the links into ``rtl/snowbell.sv``:
+chain k runs from ``scan_in[k]`` through groups 0 to 3, a ``scan_lockup`` latch
+(``rtl/scan_lockup.sv``, a wrapper round ``sg13g2_dllrq_1``, open while ``clk`` is low) follows
+each partition, and the latch after group 3 drives ``scan_out[k]``. Only the top segment is
+stitched after synthesis, between that latch and ``scan_out[k]``. The partition's RTL is
+unchanged. With it the top's bench passed 16 of 16 items, synthesis kept the 32 latches, and the
+top's sign-off on route e passed equiv (6 of 6) and rtl (6 of 6) with every partition pin
+compared (``runs/snowbell_second_floorplan.rst``); the scan shift simulation passed on both final
+netlists of that run.

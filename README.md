@@ -9,127 +9,84 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 
 ![snowbell placed](runs/snowbell_placed.png)
 
-The top as placed in run `top_utilization` (RTL of commit 62eaf6e): four partitions R0/MY, the
-eight banks in rows facing channels N and S, top logic coloured by unit. The top's global-route
-congestion, with the west pins at the channel mouth, is in `runs/snowbell_congestion.png`.
-The partition's routed layout of run g (`runs/chan_group_signoff_fifth.rst`), routing layers
-only, drawn by `make routed-figures` from its final GDS, is `runs/chan_group_routed.png`; the
-top's, from the final GDS of its second sign-off run (`runs/snowbell_signoff_second.rst`) with the
-detailed router's markers, is below (run r; the router's markers are drawn small).
-
-![snowbell routed](runs/snowbell_routed.png)
+The top as placed in run e of `runs/snowbell_second_floorplan.rst`: four partitions (groups 0
+and 2 in R0, 1 and 3 mirrored), the eight banks turned and back to back in the middle of the
+pool column, banks 0 to 3 facing the west lane and 4 to 7 the east lane, a corridor at the level
+of the plain channels, top flops coloured by unit. The partition's routed layout of run g is
+`runs/chan_group_routed.png`; `runs/snowbell_congestion.png` shows where the top's global route
+had overflow before its last iterations removed it.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 101ebc8 and changed once since, in
-the partition's reset of its slot settings, for a failing gatesim (`runs/rtl_freeze.rst`).
-Both levels have stitched scan chains. The partition was taken through the flow again on the
-changed RTL (run g) and through a whole sign-off run on its filled GDS
-(`runs/chan_group_signoff_fifth.rst`): every check passes but its own mutant draw, which is
-pending. The top is placed with the gap between the bank columns held to 20% of cells, clock-tree
-built, globally routed (196 of overflow, none on Metal2) and detailed-routed with a bound of seven
-iterations, which left 2,749 markers, most of them in the central band between bank rows 2 and 3
-and in channel S (`runs/snowbell_tracks.rst`, run r). Its final stage, fill, hand-off views and a
-whole sign-off run followed (`runs/snowbell_signoff_second.rst`): it fails on routing, drc, lvs,
-antenna, slack and electrical, all at the route's markers and detours, and is open on equivalence
-(a tool row) and levels (the partition's mutants); each stands in `signoff/pending` with its
-figure. The top's first run, on the earlier placement, is `runs/snowbell_signoff_first.rst`.
-Figures name their run; `runs/README.rst` has the table of runs.
+The design is **not signed off**. The partition is: its whole sign-off run on its filled GDS
+says `SIGNOFF PASS chan_group: 28 passed` (run i, `runs/chan_group_signoff_sixth.rst`), and its
+figures are recorded in `runs/signoff.csv`. The top is on its second floorplan
+(`runs/snowbell_second_floorplan.rst`): the global route has no overflow, and the detailed route
+runs to its end with no violations and no antenna violations. Its sign-off run on route e passes
+22 checks, among them routing, drc, lvs, antenna, equivalence and RTL on every partition pin,
+grid, IR, gatesim and the die-area goal, and misses setup by 0.884 ns at slow on the register
+file's read decode, 107 slew and 48 load pins on the same undersized drivers, and the macros
+check on a partition LEF older than the final one. The repairs before the detailed route now
+keep margins for the extraction, since a repair on the routed database cannot be routed back on
+this top; route g, with those margins and the final partition views, is the next layout. Every
+miss stands in `signoff/pending` with its figure. The RTL was frozen at commit 101ebc8 and
+changed twice since, each for a reason in its commit (`runs/rtl_freeze.rst`). Figures name their
+run; `runs/README.rst` has the table of runs.
 
 | Target | Measured | Run | State |
 |---|---|---|---|
 | 12 samples every 8 cycles | `bench_tx_samples_per_8_cycles` = 12 (every sample equal to the model's) | `signoff run --only lock,design,bench`, both levels | met |
-| Bench on the RTL | 12 of 12 runs pass, 6.7 s (top) and 8.4 s (partition) of simulation | same | met |
-| Coverage 90% of lines and branches | passes at both levels (CI) | `signoff run --only coverage`, `chan_group_signoff_fourth` | met |
-| Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition's own draw: 24 of 30, 18 of 20 | CI, `chan_group_signoff_fourth` | met at the top; partition pending (six survivors out of reach from the top) |
-| Partition sign-off | 27 checks pass on the filled GDS of run g: setup +0.190 ns (slow), hold +0.099 ns, both modes, DRC, LVS, antenna, IR, equivalence, gatesim, crossings, clocks, record, 33.5 mW | `chan_group_signoff_fifth` | open on mutants |
-| Scan | 8 chains of 650/651 in the partition; 8 top chains of 3,034 to 3,039 flops through all four partitions with 32 lockup latches, and chain 8 of 90 pclk flops; every chain shifts on both final netlists | `scripts/scan_shift.py`, `snowbell_signoff_second` | met |
-| Four-state reset | no control output unknown after reset at either level (577,416 checks) | `scripts/fourstate.sh` (CI) | met |
-| Current density | worst element 51.7% (partition) and 70.2% (top) of the LEF's DC limit, none over | `scripts/check_current_density.py` on `snowbell_signoff_second` | met |
-| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines at least 14 um apart | `scripts/check_tm2_spacing.py` on `snowbell_signoff_second` | met |
-| Partition utilization 58% | 57.98% (1103.52 x 986.58 um) | `rtl_freeze` | met |
-| Top utilization 52% at 1.6:1 | 46.66% at 1.600 (3235.68 x 2022.30 um) | `snowbell_route` | **missed**, pending (see below) |
+| Bench on the RTL | 12 of 12 runs pass at the top (16 of 16 items of sign-off's bench check); the four reset runs also pass from three random starts (`make ci-bench`) | CI | met |
+| Coverage 90% of lines and branches | passes at both levels | CI, `chan_group_signoff_sixth` | met |
+| Mutants | top: 28 of 30 over all modules, 19 of 20 in control logic; partition: 27 of 30 and 19 of 20 with its own bench as an extra bench (80% by the top bench alone, which binds at a release) | CI, `chan_group_signoff_sixth` | met |
+| Partition sign-off | `SIGNOFF PASS`, 28 checks: setup +0.244 ns (slow), hold +0.079 ns, both modes, DRC, LVS, antenna, IR 0.11%, equivalence, gatesim, clocks, 33.0 mW | `chan_group_signoff_sixth` (run i) | met |
+| Partition outline | 1125.12 x 967.68 um (1,088,756 um2, goal at most 1,107,000), 57.98% | `flow/common/outline.py`, run i | met |
+| Top outline | 3175.20 x 1984.50 um (6,301,184 um2, goal at most 6,360,000) at 1.600, 52.65% as placed | `scripts/check_floorplan.py` on placement e | met |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
-| Edges, frozen north pin order, west pins at the channel mouth | checked | `scripts/check_floorplan.py` | met |
-| Top routing | global route 196 overflow (none on Metal2); detailed route bounded to 7 iterations, 2,749 markers left (1,732 in the central band, 473 in channel S, 333 in the gap); sign-off: 930 shorts, drc 397 items, lvs 115 shorts, 345 antenna nets | `snowbell_tracks` (run r), `snowbell_signoff_second` | **missed**, pending |
-| Top sign-off | passes lock, design, bench, coverage, mutants, gatesim (24 of 24), size, structure, crossings (8 of 8), placement, macros, grid, power (179.3 mW), IR (0.77%), parasitics, corners, clocks, sdc, constrained, exceptions, goals; setup -3.121 ns, hold -0.153 ns (slow), 212 slew pins | `snowbell_signoff_second` | **missed**, pending |
-| Top equivalence | 32 of 1,748 partition inputs (the scan inputs) differ from the RTL's direct chaining, in equiv and rtl | `snowbell_signoff_second` | pending (tool: see below) |
-| Flat timing across both levels | setup -3.121 ns, hold -0.153 ns at slow; pool stage 1-2 misses for 21 of 32 partition-bank pairs (worst -2.096 ns), other stages and partition port budgets met | `scripts/flat_timing.sh` on `snowbell_signoff_second` | **missed**, pending |
+| Edges, turned banks and pin sides, frozen north pin order, west pins at the channel mouth | checked, and the check fails on a planted bad floorplan | `make check-floorplan`, `make check-floorplan-selftest-top` | met |
+| Top global route | no overflow on any layer (22% usage) | placements e and g | met |
+| Top detailed route | 0 violations, 0 antenna violations, no iteration bound | route e | met |
+| Top sign-off | 22 checks pass (routing, drc, lvs, antenna, equiv, rtl, grid, IR, gatesim 24 of 24, power 165.3 mW, goals among them); setup -0.884 ns at slow, hold -0.008 ns at fast, 107 slew and 48 load pins, partition LEF older than the final one | sign-off of route e | **missed**, pending |
+| Flat timing across both levels | on route e: pool stage 1-2 misses setup for 6 of 32 pairs at slow (worst -0.524 ns, group 3 to bank 0), one bank read enable misses hold by 0.008 ns at fast; the read hop keeps 1.379 ns or more; partition port budgets met in all four copies | `scripts/flat_timing.sh` on route e | **missed**, pending |
+| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on route e | met |
+| Four-state reset | no control output unknown after reset at either level | `scripts/fourstate.sh` (CI) | met |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
 ### Open items
 
-- **Top utilization.** Two partitions stacked in a 1.6:1 die at 58% leave a pool column that
-  alone exceeds the free area that 52% allows. Three outline attempts gave 45.80%, 45.87% and
-  48.22%; the plain channels then grew to 34.02 um to take the west pins, for 46.66%.
-  `runs/top_utilization.rst` and `runs/rtl_freeze.rst` derive the limit (47.6% at best). It
-  stands in `signoff/pending`.
-- **Top routing.** About 840 nets cross each of bank rows 2 and 3 in the pool column (the
-  specification counts 573 signals), and over a bank only TopMetal1 runs north.
-  `runs/snowbell_tracks.rst` found three faults of our own scripts that took tracks away
-  (TopMetal1 tracks on a 2.28 um pitch where the LEF's is 3.28 um, dense top TopMetal1 straps with
-  via stacks in the gap, bank Metal5 stripes over every bank), opened TopMetal1 over the partitions
-  between their straps (now 60 um apart), and closed the die's margin, round which the router had
-  sent about 100 nets. The global route ends with 185 of overflow, nearly all over the partitions,
-  and the detailed route was started with it (against the rule of starting only without overflow):
-  it came down to 1,889 violations after twelve iterations, most of them Metal2 in the gap at row 3,
-  whose cells cover 51% of it (39% at row 2), and thirteen did not end within four hours. The route
-  stage now stops after seven iterations, so that the rest of the flow and sign-off run on its
-  database; `make snowbell-drc-repair` (`flow/snowbell/drc_repair.tcl`) goes on from it but is not
-  part of the signed layout (from route q it took 5,128 markers to 3,607 in eight iterations).
-  Counting the gap cells' pin access in the global route, closing the gap to cells, and a wider
-  die all made the global route worse; what worked is a partial placement blockage that lets the
-  global placer fill the gap to 20%, released before detailed placement, which would otherwise
-  empty the gap (placements v and x). With it (run r) the gap holds 7% of cells, the global route
-  196 of overflow with none on Metal2, and the bounded detailed route 2,749 markers in 46 minutes
-  against 5,128 in 77; the markers are now mostly in the central band between rows 2 and 3, where
-  the gap's cells went, and in channel S. The detours round them set the top's setup slack
-  (-3.121 ns at slow) and its routing, drc, lvs, antenna and electrical misses
-  (`runs/snowbell_signoff_second.rst`). Rows 2 and 3 and the central band are at the pool column's
-  capacity; what is left is fewer nets across the rows (the flat top netlist gives the placer no
-  unit names to keep bank-port and return logic apart by) or more room, which at 1.6:1 only a
-  taller and wider die gives, against the utilization target that is already missed. Why the
-  global router's model has no TopMetal1 capacity in some gcell columns over the partitions was
-  not found.
-- **Reset of the partition's slot settings in simulation.** The top's first gatesim failed from
-  two of three random starts: the partition's slot settings registers, on a gated clock with an
-  asynchronous reset, kept their random start values where the partitions' reset had no falling
-  edge in simulation. The RTL was changed after the freeze for it (the settings clock also runs
-  during reset, and three assertions are held off during reset; `runs/rtl_freeze.rst`), and the
-  top's gatesim on the same netlists then passed every run. The all-RTL bench from a random start
-  (not a sign-off check) still stops at the first clock edge, where the top's own reset pipeline
-  can start released in RTL simulation; it was not traced further.
-- **Top equivalence (tool).** `[[inserted]]` can name only the top's ports, so the partitions'
-  scan inputs, which the stitching connects to lockup latches and a top segment laid out after
-  synthesis, are compared against the RTL's direct chaining. It stands in `signoff/pending` with a
-  reason that starts with `tool:`; the scan shift simulation checks those connections instead.
+- **Top timing and electrical rules.** Route e met setup on the global route's parasitics and
+  missed it by 0.884 ns in sign-off's extraction, and the routed-database ECO
+  (`make snowbell-eco`) cannot be routed back on this top: the router stops on the jogged
+  pin-access wires at macro and partition pins (DRT-1010), also when those nets are routed again.
+  The repairs before the detailed route now keep 0.4 ns of setup, 0.1 ns of hold and 20% of slew
+  and load in hand (route g). The ECO stage is part of `make signoff` and writes the routed top as
+  it stands when it meets both margins.
+- **Top record.** `runs/signoff.csv` has no row for the top until a top sign-off run passes.
+- **Partition mutants at a release.** The partition's own bench, which counts for its mutant draw
+  as an extra bench, does not count at a release; the top bench alone catches 24 of 30 (80%). The
+  survivors left with both benches (the RRC's negative saturation, the pad counter's saturation,
+  the arrival count and the FIFO flush) are shown unreachable in `runs/partition_bench.rst`.
+- **The plan's bank power.** TopMetal1 straps over only the 39 um strip at a turned bank's pin
+  edge would leave `VDDARRAY!` unconnected, so the straps run over each whole bank column
+  (`doc/design_review.rst`, row 26). Their via stacks leave about 42% of Metal5 clear across a
+  column, which the global route is told (`BANK_METAL5_ADJUSTMENT`).
+- **Detailed placement's improvement pass** stopped with an internal error on the turned banks
+  and is off at the top (`ENABLE_DPO = 0`).
 - **Start-up of a channel.** After an enable a slot fills its pipeline faster than the channel
   rate. A sender held exactly to the 71.8-cycle schedule from the enable on pads the first
   packet; the bench's sender starts eight beats ahead, and the integration notes ask the same
   of a real sender.
 - **Partition size.** The partition is about twice its planned cell count; the per-slot state
   and the interpolator, not the filter span, set it (`runs/rrc_span.rst`).
-- **Mutant survivors.** Four stay at the top: the APB bridge driving `pslverr` while `pready` is
-  low, the SRAM read enable during writes, the unused filled flag of interleaver branch 0, and one
-  arbiter's priority update. The specification makes none of them visible at the ports. The
-  partition's own draw catches 24 of 30; its six survivors cannot be reached through the top
-  (`signoff/pending` gives each reason).
 - **The kit's TM2.bR.** The kit's DRC deck measures the rule with shielding on, so two wide
   TopMetal2 lines that face each other pass it; `scripts/check_tm2_spacing.py` measures without.
 - **Clock-pin slew script.** The SDCs set no `set_max_transition -clock_path`, so no own script
   reads clock-pin slew; sign-off's clocks check holds it to 150 ps at typical.
 - **Metal fill.** Both levels' sign-off and the hand-off read the filled GDS that `make fill`
   writes (`scripts/fill.py`). The partition's leaves Metal5 and TopMetal1 to the top, whose wires
-  cross it there; its whole sign-off passes on it but for its mutant draw
-  (`runs/chan_group_signoff_filled.rst`), and of the kit's density rules only those of Metal5,
-  TopMetal1 and TopMetal2 fail on the partition alone (`runs/chan_group_fill.rst`). The density
-  rules are chip-wide, so they run in the top's sign-off on the top's filled GDS, which merges the
-  partition's; they pass there.
-- **Route stage at the top.** The route stage repairs design rules, setup and hold on the
-  global route's parasitics (route q: setup -0.007 ns, hold -0.106 ns at `u_credit.pop_q[14]`).
-  `make snowbell-eco` (`flow/snowbell/route_eco.tcl`) repairs timing on the routed database with
-  extracted parasitics and reroutes only the touched nets; it has not been run, since its detailed
-  route would work on every marker that the bounded route left.
+  cross it there; the chip-wide density rules run in the top's sign-off on the top's filled GDS.
+- **Release 1.0** (`make signoff` from a clean checkout, then `signoff run --release` at both
+  levels) has not been run.
 
 ## Layout of the repository
 
@@ -138,7 +95,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | `doc/` | specification (`specification.rst`), ports and registers (`interface.rst`), data-path numerics (`datapath.rst`), design review, integration notes |
 | `model/` | Python reference model; `cases.py` writes `tests/cases/` and `coefficients.py` writes `rtl/rrc_taps_pkg.sv` |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level bench, twelve runs |
+| `tb/` | self-checking top-level bench, twelve runs; the partition's own bench is in `tests/unit/chan_group/` |
 | `tests/` | expected data (`cases/`), the pool round-trip test (`pool/`), unit tests (`unit/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library per level, driven by the `Makefile` through OpenROAD-flow-scripts |
