@@ -466,6 +466,17 @@ DRC count is that of the kit's KLayout decks.
      - 
      - 
      - 52.65%
+   * - `snowbell_second_floorplan`_ (g)
+     - snowbell
+     - d0bb52b
+     - sign-off of route g
+     - -0.696
+     - -19.03
+     - 0.026
+     - 0
+     - 0
+     - 468,900 (top's own cells)
+     - 52.65%
 
 .. _chan_group_fill: chan_group_fill.rst
 .. _chan_group_signoff_sixth: chan_group_signoff_sixth.rst

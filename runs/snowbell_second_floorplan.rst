@@ -203,3 +203,44 @@ Placement g
 The top is taken again from synthesis with the partition's final views (run i), and the
 repairs before the detailed route keep margins for the extraction: 0.4 ns of setup, 0.1 ns of
 hold and 20% of slew and load (``flow/snowbell/config.mk``).
+Placement g's global route had no overflow and kept +0.410 ns of setup and +0.285 ns and
++0.072 ns of hold at slow and fast on the global route's parasitics.
+
+Route g and its sign-off
+------------------------
+
+The detailed route ran to its end with 0 violations and, after three antenna rounds (95, 21
+and 2 violations), 0 antenna violations, in 76 minutes on twelve threads. With one nominal
+extraction setup missed by 0.007 ns at slow (``eco before: slow setup -0.006887 ns``); the ECO
+stage resized one cell and stopped on DRT-1010 again, so the final stage took the route as it
+stood. ``signoff run signoff/snowbell.toml -j 10`` on the filled GDS::
+
+    SIGNOFF FAIL snowbell (not signed off): 27 passed; failed: macros; open: slack, electrical, record; not applicable: frozen, rebuilt, faults
+
+Macros failed only on its pending row, which now covers nothing: the partition's LEF is the one
+the layout was made with. Routing, drc, lvs, antenna, equiv, rtl, gatesim (24 of 24), clocks,
+grid, levels and the goals pass; power is 165.5 mW and the IR drop 0.80% (VDD) and 0.47% (VSS)
+against 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Route e
+     - Route g
+   * - Setup, slow (ns)
+     - -0.884 (394 endpoints)
+     - -0.696 (166 endpoints, 19.03 ns in all)
+   * - Hold, worst corner (ns)
+     - -0.008 (fast)
+     - +0.026
+   * - Pins over slew, load, fanout at slow
+     - 107, 48, 0
+     - 74, 40, 2
+   * - Route markers, drc, lvs, antenna
+     - 0, pass, pass, pass
+     - 0, pass, pass, pass
+
+The setup miss stays on the register file's read decode (``u_registers.access_addr[3]`` to
+``u_registers.core_rdata[10]``), whose gates the repairs sized for the global route's
+parasitics. The margins of 0.4 ns and 20% took it from -0.884 to -0.696 ns but not past zero.

@@ -107,7 +107,8 @@ def read_def_vias(words, scale):
         if "LAYERS" in options:
             bottom, cut, top = options["LAYERS"]
             numbers = {key: [float(value) / scale for value in options.get(key, [0] * 4)] for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE", "ORIGIN", "OFFSET")}
-            rows, columns = [int(value) for value in options["ROWCOL"]]
+            # DEF leaves out ROWCOL for a single cut
+            rows, columns = [int(value) for value in options.get("ROWCOL", ["1", "1"])]
             (size_x, size_y), (space_x, space_y), (x, y) = numbers["CUTSIZE"], numbers["CUTSPACING"], numbers["ORIGIN"][:2]
             half_x, half_y = (columns * size_x + (columns - 1) * space_x) / 2, (rows * size_y + (rows - 1) * space_y) / 2
             rects[cut] = [(x - half_x, y - half_y, x + half_x, y + half_y)] * (rows * columns)
