@@ -304,6 +304,189 @@ of groups 0, 1, 2 and 3 in turn, with a lockup latch after each partition, and t
 segment of the top's own flops to ``scan_out[k]``. On placement b a top segment holds 434 or
 435 flops. Chain 8 holds the 90 ``pclk`` flops of the APB bridge.
 
+Seven-cycle round trip
+----------------------
+
+The interleaver's schedule assumes that a read returns exactly seven cycles after the
+partition's request register, for every partition and bank. The table sets the two measures
+side by side for all 32 pairs. The pool test (``bash tests/pool/run.sh``, RTL) counts the
+cycles of an uncontended read, and it also reads both bank columns from two partitions in the
+same cycle (192 read pairs, every one in 7 cycles). The timing columns come from
+``make flat-timing`` on the sign-off layout of route g, both levels flat on extracted parasitics
+in the ``func`` mode, and give each pair's worst slack over its seven stages with the stage.
+Stage 1-2, from a landing FIFO to a bank request register, misses setup at the slow corner for
+two pairs, both from an east partition to bank 0 at the north end of the west column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Pool test
+     - Worst setup, slow (stage)
+     - Worst hold, slow (stage)
+     - Worst hold, fast (stage)
+   * - group 0, bank 0
+     - 7 cycles
+     - +0.903 (1-2)
+     - +0.231 (2-3)
+     - +0.067 (2-3)
+   * - group 0, bank 1
+     - 7 cycles
+     - +1.387 (3-4)
+     - +0.435 (2-3)
+     - +0.149 (2-3)
+   * - group 0, bank 2
+     - 7 cycles
+     - +1.021 (1-2)
+     - +0.309 (2-3)
+     - +0.086 (2-3)
+   * - group 0, bank 3
+     - 7 cycles
+     - +0.914 (1-2)
+     - +0.305 (2-3)
+     - +0.141 (2-3)
+   * - group 0, bank 4
+     - 7 cycles
+     - +0.611 (1-2)
+     - +0.440 (2-3)
+     - +0.115 (2-3)
+   * - group 0, bank 5
+     - 7 cycles
+     - +1.467 (3-4)
+     - +0.549 (3-4)
+     - +0.183 (2-3)
+   * - group 0, bank 6
+     - 7 cycles
+     - +0.971 (1-2)
+     - +0.456 (2-3)
+     - +0.165 (2-3)
+   * - group 0, bank 7
+     - 7 cycles
+     - +0.512 (1-2)
+     - +0.205 (2-3)
+     - +0.026 (2-3)
+   * - group 1, bank 0
+     - 7 cycles
+     - -0.083 (1-2)
+     - +0.231 (2-3)
+     - +0.067 (2-3)
+   * - group 1, bank 1
+     - 7 cycles
+     - +1.387 (3-4)
+     - +0.435 (2-3)
+     - +0.091 (5-6)
+   * - group 1, bank 2
+     - 7 cycles
+     - +0.450 (1-2)
+     - +0.309 (2-3)
+     - +0.086 (2-3)
+   * - group 1, bank 3
+     - 7 cycles
+     - +0.124 (1-2)
+     - +0.305 (2-3)
+     - +0.091 (5-6)
+   * - group 1, bank 4
+     - 7 cycles
+     - +0.082 (1-2)
+     - +0.440 (2-3)
+     - +0.115 (2-3)
+   * - group 1, bank 5
+     - 7 cycles
+     - +1.467 (3-4)
+     - +0.549 (3-4)
+     - +0.155 (5-6)
+   * - group 1, bank 6
+     - 7 cycles
+     - +0.636 (1-2)
+     - +0.456 (2-3)
+     - +0.155 (5-6)
+   * - group 1, bank 7
+     - 7 cycles
+     - +0.183 (1-2)
+     - +0.205 (2-3)
+     - +0.026 (2-3)
+   * - group 2, bank 0
+     - 7 cycles
+     - +0.895 (1-2)
+     - +0.231 (2-3)
+     - +0.067 (2-3)
+   * - group 2, bank 1
+     - 7 cycles
+     - +1.387 (3-4)
+     - +0.435 (2-3)
+     - +0.149 (2-3)
+   * - group 2, bank 2
+     - 7 cycles
+     - +1.208 (1-2)
+     - +0.309 (2-3)
+     - +0.086 (2-3)
+   * - group 2, bank 3
+     - 7 cycles
+     - +1.272 (1-2)
+     - +0.305 (2-3)
+     - +0.141 (2-3)
+   * - group 2, bank 4
+     - 7 cycles
+     - +0.595 (1-2)
+     - +0.440 (2-3)
+     - +0.115 (2-3)
+   * - group 2, bank 5
+     - 7 cycles
+     - +1.467 (3-4)
+     - +0.549 (3-4)
+     - +0.183 (2-3)
+   * - group 2, bank 6
+     - 7 cycles
+     - +0.750 (1-2)
+     - +0.456 (2-3)
+     - +0.165 (2-3)
+   * - group 2, bank 7
+     - 7 cycles
+     - +1.238 (1-2)
+     - +0.205 (2-3)
+     - +0.026 (2-3)
+   * - group 3, bank 0
+     - 7 cycles
+     - -0.253 (1-2)
+     - +0.231 (2-3)
+     - +0.067 (2-3)
+   * - group 3, bank 1
+     - 7 cycles
+     - +0.891 (1-2)
+     - +0.410 (5-6)
+     - +0.144 (5-6)
+   * - group 3, bank 2
+     - 7 cycles
+     - +0.947 (1-2)
+     - +0.309 (2-3)
+     - +0.086 (2-3)
+   * - group 3, bank 3
+     - 7 cycles
+     - +0.336 (1-2)
+     - +0.305 (2-3)
+     - +0.141 (2-3)
+   * - group 3, bank 4
+     - 7 cycles
+     - +0.528 (1-2)
+     - +0.423 (5-6)
+     - +0.115 (2-3)
+   * - group 3, bank 5
+     - 7 cycles
+     - +1.467 (3-4)
+     - +0.423 (5-6)
+     - +0.155 (5-6)
+   * - group 3, bank 6
+     - 7 cycles
+     - +0.853 (1-2)
+     - +0.423 (5-6)
+     - +0.155 (5-6)
+   * - group 3, bank 7
+     - 7 cycles
+     - +0.868 (1-2)
+     - +0.205 (2-3)
+     - +0.026 (2-3)
+
+
 Power
 -----
 
@@ -316,9 +499,10 @@ the two run side by side for more than 50 um (the kit's TM2.bR rule).
 
 The static IR drop limit of 3% per rail is shared between the block's two levels: 2% (24 mV)
 at the top, counted from the strap ends, and 1% (12 mV) in a partition, counted from its
-TopMetal1 supply pins. The chip's drop up to the strap ends comes on top of that. The power is
-about 60 mW at the typical corner with all channels at the highest rate, an estimate until the
-workload run measures it.
+TopMetal1 supply pins. The chip's drop up to the strap ends comes on top of that. Sign-off of
+route g measured 0.80% (VDD) and 0.47% (VSS) at the top and 0.11% in a partition (run i). The
+power is 165.5 mW at the typical corner in the bench's workload, all twelve channels at the
+highest rate (sign-off of route g, each partition counted with the 33.0 mW of its own run).
 
 Hand-off
 --------

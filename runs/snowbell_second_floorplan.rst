@@ -244,3 +244,32 @@ against 2%.
 The setup miss stays on the register file's read decode (``u_registers.access_addr[3]`` to
 ``u_registers.core_rdata[10]``), whose gates the repairs sized for the global route's
 parasitics. The margins of 0.4 ns and 20% took it from -0.884 to -0.696 ns but not past zero.
+
+Flat timing of route g
+----------------------
+
+``make flat-timing`` read both levels' sign-off netlists and parasitics. Its selftest failed on
+both bad inputs as it must; the layout's runs (``build/flat/*.log``)::
+
+    func slow: flat timing: FAIL (3 misses), 234 s, see build/flat/func_slow.log
+    func fast: flat timing: PASS, 251 s, see build/flat/func_fast.log
+    shift slow: flat timing: PASS, 63 s, see build/flat/shift_slow.log
+    shift fast: flat timing: PASS, 60 s, see build/flat/shift_fast.log
+
+    Whole design, func, slow
+      worst setup   -0.696 ns  u_registers.access_addr[3]$_DFFE_PP_/Q -> u_registers.core_rdata[10]$_SDFFCE_PN0P_/D
+      worst hold     0.205 ns  u_pool.g_bank[7].bank_req_mask[0]$_DFF_P_/Q -> u_pool.u_bank7.u_macro/A_BM[0]
+    Pool stages, worst setup slack (ns), func, slow
+      pair           0-1     1-2     2-3     3-4     4-5     5-6     6-7
+      g1 b0        5.522  -0.083   5.711   1.393   2.160   5.041   6.191
+      g3 b0        5.608  -0.253   5.711   1.393   1.918   6.263   5.535
+
+Only those two of the 32 pairs miss a stage (route e missed stage 1-2 for six, worst -0.524 ns).
+The partition port budgets hold in all four copies. ``doc/integration.rst`` sets every pair's
+worst stage beside the pool test's seven cycles.
+
+Own checks on route g: ``make scan-shift`` passes (every chain of both final netlists, and the
+planted faults fail), ``make tm2-spacing`` passes (closest wide TopMetal2 lines 14 um apart),
+``make check-floorplan`` and ``make check-floorplan-selftest-top`` pass. ``make current-density``
+finds one Metal1 cell-pin element of the top at 126.19% of the LEF's DC limit (VSS, 0.2019 mA in
+0.16 um at 1825.72, 695.52 um); the partition's worst is 34.67%.

@@ -7,14 +7,14 @@ delay lines in a shared pool of eight 512x32 SRAM banks behind a 4x8 crossbar), 
 256-QAM, shape with a root-raised-cosine filter and resample each channel to its own symbol rate,
 and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle.
 
-![snowbell placed](runs/snowbell_placed.png)
+![snowbell routed](runs/snowbell_routed.png)
 
-The top as placed in run e of `runs/snowbell_second_floorplan.rst`: four partitions (groups 0
-and 2 in R0, 1 and 3 mirrored), the eight banks turned and back to back in the middle of the
-pool column, banks 0 to 3 facing the west lane and 4 to 7 the east lane, a corridor at the level
-of the plain channels, top flops coloured by unit. The partition's routed layout of run g is
-`runs/chan_group_routed.png`; `runs/snowbell_congestion.png` shows where the top's global route
-had overflow before its last iterations removed it.
+The top's final GDS of route g (`runs/snowbell_second_floorplan.rst`), routing layers only: four
+partitions in the corners, the eight banks turned and back to back in the middle of the pool
+column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
+arrive through the plain channel on the left. The placement with the top's flops coloured by
+unit is `runs/snowbell_placed.png`, the global route's passing overflow
+`runs/snowbell_congestion.png`, and the partition's routed layout `runs/chan_group_routed.png`.
 
 ## Status
 
@@ -22,16 +22,15 @@ The design is **not signed off**. The partition is: its whole sign-off run on it
 says `SIGNOFF PASS chan_group: 28 passed` (run i, `runs/chan_group_signoff_sixth.rst`), and its
 figures are recorded in `runs/signoff.csv`. The top is on its second floorplan
 (`runs/snowbell_second_floorplan.rst`): the global route has no overflow, and the detailed route
-runs to its end with no violations and no antenna violations. Its sign-off run on route e passes
-22 checks, among them routing, drc, lvs, antenna, equivalence and RTL on every partition pin,
-grid, IR, gatesim and the die-area goal, and misses setup by 0.884 ns at slow on the register
-file's read decode, 107 slew and 48 load pins on the same undersized drivers, and the macros
-check on a partition LEF older than the final one. The repairs before the detailed route now
-keep margins for the extraction, since a repair on the routed database cannot be routed back on
-this top; route g, with those margins and the final partition views, is the next layout. Every
-miss stands in `signoff/pending` with its figure. The RTL was frozen at commit 101ebc8 and
-changed twice since, each for a reason in its commit (`runs/rtl_freeze.rst`). Figures name their
-run; `runs/README.rst` has the table of runs.
+runs to its end with no violations and no antenna violations. Its sign-off run on route g passes
+27 checks, among them routing, drc, lvs, antenna, equivalence and RTL on every partition pin,
+gatesim, clocks, grid, IR, levels and the die-area goal. It misses setup by 0.696 ns at slow on
+the register file's read decode and has 74 slew, 40 load and 2 fanout pins over their limits on
+the same undersized drivers; each stands in `signoff/pending` with its figure. A repair on the
+routed database cannot be routed back on this top, so the repairs before the detailed route keep
+margins for the extraction, which took the miss from -0.884 ns (route e) to -0.696 ns. The RTL
+was frozen at commit 101ebc8 and changed twice since, each for a reason in its commit
+(`runs/rtl_freeze.rst`). Figures name their run; `runs/README.rst` has the table of runs.
 
 | Target | Measured | Run | State |
 |---|---|---|---|
@@ -45,10 +44,12 @@ run; `runs/README.rst` has the table of runs.
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, turned banks and pin sides, frozen north pin order, west pins at the channel mouth | checked, and the check fails on a planted bad floorplan | `make check-floorplan`, `make check-floorplan-selftest-top` | met |
 | Top global route | no overflow on any layer (22% usage) | placements e and g | met |
-| Top detailed route | 0 violations, 0 antenna violations, no iteration bound | route e | met |
-| Top sign-off | 22 checks pass (routing, drc, lvs, antenna, equiv, rtl, grid, IR, gatesim 24 of 24, power 165.3 mW, goals among them); setup -0.884 ns at slow, hold -0.008 ns at fast, 107 slew and 48 load pins, partition LEF older than the final one | sign-off of route e | **missed**, pending |
-| Flat timing across both levels | on route e: pool stage 1-2 misses setup for 6 of 32 pairs at slow (worst -0.524 ns, group 3 to bank 0), one bank read enable misses hold by 0.008 ns at fast; the read hop keeps 1.379 ns or more; partition port budgets met in all four copies | `scripts/flat_timing.sh` on route e | **missed**, pending |
-| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on route e | met |
+| Top detailed route | 0 violations, 0 antenna violations, no iteration bound (76 minutes on twelve threads) | routes e and g | met |
+| Top sign-off | 27 checks pass (routing, drc, lvs, antenna, equiv, rtl, gatesim 24 of 24, clocks, grid, IR 0.80%, levels, power 165.5 mW, goals among them); setup -0.696 ns at slow (166 endpoints), hold met; 74 slew, 40 load and 2 fanout pins over | sign-off of route g | **missed**, pending |
+| Flat timing across both levels | on route g: setup -0.696 ns at slow on the register file's read decode; pool stage 1-2 misses setup at slow for 2 of 32 pairs (group 1 to bank 0 -0.083 ns, group 3 to bank 0 -0.253 ns); every other stage of every pair and every hold met at slow and fast; the read hop keeps 1.39 ns or more; partition port budgets met in all four copies (table in `doc/integration.rst`) | `make flat-timing` on route g | **missed**, pending |
+| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e and g | met |
+| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` on route g | met |
+| Current density | partition: worst 34.7% of the LEF's DC limit; top: one Metal1 cell-pin element at 126.2% (VSS, 0.2019 mA in 0.16 um at 1825.72, 695.52 um, beside bank 6's register zone), everything else under 47% | `make current-density` on run i and route g | **missed** at the top |
 | Four-state reset | no control output unknown after reset at either level | `scripts/fourstate.sh` (CI) | met |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
@@ -59,8 +60,12 @@ run; `runs/README.rst` has the table of runs.
   (`make snowbell-eco`) cannot be routed back on this top: the router stops on the jogged
   pin-access wires at macro and partition pins (DRT-1010), also when those nets are routed again.
   The repairs before the detailed route now keep 0.4 ns of setup, 0.1 ns of hold and 20% of slew
-  and load in hand (route g). The ECO stage is part of `make signoff` and writes the routed top as
-  it stands when it meets both margins.
+  and load in hand; route g still misses by 0.696 ns on the register file's read decode, whose
+  one-size gates drive their extracted loads. The ECO stage is part of `make signoff`; it writes
+  the routed top as it stands when it meets both margins and stops otherwise, as it did on
+  routes e and g.
+- **Top current density.** One Metal1 cell-pin element of route g carries 126% of the LEF's DC
+  limit; its cell was not traced.
 - **Top record.** `runs/signoff.csv` has no row for the top until a top sign-off run passes.
 - **Partition mutants at a release.** The partition's own bench, which counts for its mutant draw
   as an extra bench, does not count at a release; the top bench alone catches 24 of 30 (80%). The
