@@ -4,8 +4,13 @@ Run: python3 scripts/check_current_density.py TECH_LEF DEF_OR_ODB IR_DIR
 
 IR_DIR holds one NET.current.csv for each supply net, from the IR analysis of sign-off. A row
 between two nodes on one layer is a wire segment. Its width is that of the widest piece of the
-net's special wiring that holds both nodes, across the segment. A row that no piece holds runs
-in a cell's own pin and is judged at the layer's minimum width, the narrowest metal it can be.
+net's special wiring that holds both nodes, across the segment. The analysis merges a followpin
+rail with the cells' pin fingers and cuts the result into strips with a node at the middle of
+each strip edge, so a strip that carries the rail's current can have one node off the rail. A
+row that no piece holds is therefore judged at the width of the narrowest piece that runs in
+the layer's preferred direction, spans the row along it and lies within 1.3 um of both nodes
+(about the longest supply finger of a cell). Any other row runs in a cell's own pin and is
+judged at the layer's minimum width, the narrowest metal it can be.
 A row between two layers is a via stack. On each cut layer in between it is matched to the
 net's via whose metal holds one of its nodes, and the current is taken to spread evenly over
 that via's cuts. Wires are judged in mA per um of width and vias in mA per cut against
@@ -27,6 +32,8 @@ import tempfile
 
 BIN = 20.0
 TOLERANCE = 0.005
+REACH = 1.3
+PLACES = GRID, RAIL, PIN = "on the grid", "along rails", "in cell pins"
 HEADER = "Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"
 BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE", "PROPERTYDEFINITIONS", "UNITS")
 
@@ -41,7 +48,7 @@ def tokens(text):
 
 
 def read_lef(path):
-    order, kinds, limits, widths = [], {}, {}, {}
+    order, kinds, limits, widths, directions = [], {}, {}, {}, {}
     words = tokens(re.sub(r"#.*", "", open(path).read()))
     index = 0
     while index < len(words):
@@ -57,6 +64,8 @@ def read_lef(path):
         if keyword == "LAYER":
             order.append(name)
             kinds[name] = body[body.index("TYPE") + 1]
+            if "DIRECTION" in body:
+                directions[name] = body[body.index("DIRECTION") + 1]
             for pos, word in enumerate(body):
                 if word == "WIDTH" and body[pos - 1] == ";" and name not in widths:
                     widths[name] = float(body[pos + 1])
@@ -64,7 +73,7 @@ def read_lef(path):
                     if body[pos + 1] != "AVERAGE" or body[pos + 3] != ";":
                         fail(f"{path}: DCCURRENTDENSITY of {name} is not a single AVERAGE value")
                     limits[name] = float(body[pos + 2])
-    return order, kinds, limits, widths
+    return order, kinds, limits, widths, directions
 
 
 def def_sections(path):
@@ -205,6 +214,27 @@ def width_across(box, x0, y0, x1, y1):
     return min(spans)
 
 
+def rail_widths(table, direction, x0, y0, x1, y1):
+    if direction not in ("HORIZONTAL", "VERTICAL"):
+        return []
+    along = 0 if direction == "HORIZONTAL" else 1
+    across = 1 - along
+    nodes = ((x0, y0), (x1, y1))
+    low, high = sorted(node[along] for node in nodes)
+    if low == high:
+        return []
+    found = []
+    for item in overlapping(table, min(x0, x1) - REACH, min(y0, y1) - REACH, max(x0, x1) + REACH, max(y0, y1) + REACH):
+        box = item[0]
+        if box[along + 2] - box[along] <= box[across + 2] - box[across]:
+            continue
+        if low < box[along] - TOLERANCE or high > box[along + 2] + TOLERANCE:
+            continue
+        if all(max(box[across] - node[across], node[across] - box[across + 2]) <= REACH for node in nodes):
+            found.append(box[across + 2] - box[across])
+    return found
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: check_current_density.py TECH_LEF DEF_OR_ODB IR_DIR")
@@ -214,7 +244,7 @@ def main():
             fail(f"{path} is missing")
 
     # Technology and wiring
-    order, kinds, limits, widths = read_lef(lef_path)
+    order, kinds, limits, widths, directions = read_lef(lef_path)
     sections = def_sections(layout_path)
     if "SPECIALNETS" not in sections or "UNITS" not in sections:
         fail(f"{layout_path} has no special wiring")
@@ -249,8 +279,12 @@ def main():
             checks = []
             if bottom == top:
                 boxes = [item[0] for item in near(bins.get(bottom, {}), x0, y0) if inside(item[0], x1, y1)]
-                width = max((width_across(box, x0, y0, x1, y1) for box in boxes), default=widths[bottom])
-                checks.append((bottom, milliamperes / width, not boxes, f"{milliamperes:.4f} mA in {width:.2f} um"))
+                if boxes:
+                    place, width = GRID, max(width_across(box, x0, y0, x1, y1) for box in boxes)
+                else:
+                    rails = rail_widths(bins.get(bottom, {}), directions.get(bottom), x0, y0, x1, y1)
+                    place, width = (RAIL, min(rails)) if rails else (PIN, widths[bottom])
+                checks.append((bottom, milliamperes / width, place, f"{milliamperes:.4f} mA in {width:.2f} um"))
             else:
                 first, last = sorted((order.index(bottom), order.index(top)))
                 for cut in [layer for layer in order[first + 1 : last] if kinds[layer] == "CUT"]:
@@ -265,24 +299,23 @@ def main():
                         fail(f"{path}:{number}: no {cut} via of {net} at ({x0}, {y0}) or ({x1}, {y1})")
                     # Of two vias equally near, the one with fewer cuts is taken to stay on the safe side.
                     _, _, cuts, name = min(found, key=lambda item: (round(min(math.dist(item[1], (x0, y0)), math.dist(item[1], (x1, y1))), 3), item[2]))
-                    checks.append((cut, milliamperes / cuts, False, f"{milliamperes:.4f} mA over {cuts} cuts of {name}"))
+                    checks.append((cut, milliamperes / cuts, GRID, f"{milliamperes:.4f} mA over {cuts} cuts of {name}"))
 
-            for layer, density, in_pin, detail in checks:
+            for layer, density, place, detail in checks:
                 if layer not in limits:
                     fail(f"{lef_path} gives no DCCURRENTDENSITY for {layer}")
                 ratio = density / limits[layer]
-                record = worst[layer, in_pin]
+                record = worst[layer, place]
                 record[0] += 1
                 record[3] += ratio > 1.0
                 if ratio >= record[1]:
                     record[1:3] = [ratio, f"{net} {detail} at ({x0:.2f}, {y0:.2f})"]
 
     # Report
-    for layer, in_pin in sorted(worst, key=lambda key: (order.index(key[0]), key[1])):
-        count, ratio, detail, over = worst[layer, in_pin]
+    for layer, place in sorted(worst, key=lambda key: (order.index(key[0]), PLACES.index(key[1]))):
+        count, ratio, detail, over = worst[layer, place]
         unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
-        where = "in cell pins" if in_pin else "on the grid"
-        print(f"  {layer:<10} {where:<12} {count:>7} elements, limit {limits[layer]:g} {unit}, worst {100 * ratio:6.2f}% ({detail}), {over} over")
+        print(f"  {layer:<10} {place:<12} {count:>7} elements, limit {limits[layer]:g} {unit}, worst {100 * ratio:6.2f}% ({detail}), {over} over")
     total = sum(record[0] for record in worst.values())
     over = sum(record[3] for record in worst.values())
     highest = max(worst, key=lambda key: worst[key][1])

@@ -73,7 +73,7 @@ rows = {
     "via": "Metal5,50.0000,50.0000,TopMetal1,50.0000,50.0000,2.000e-03\n",
     "pair": "Metal5,80.0000,50.0000,TopMetal1,80.0000,50.0000,1.000e-03\n",
     "rail": "Metal1,10.0000,20.0000,Metal1,30.0000,20.0000,2.000e-04\n",
-    "pin": "Metal1,40.0000,20.0000,Metal1,40.1000,19.5000,1.000e-04\n",
+    "pin": "Metal1,40.0000,22.0000,Metal1,40.1000,21.8000,1.000e-04\n",
 }
 cases = {
     "good": rows,
@@ -86,6 +86,13 @@ cases = {
     # both nodes off any via and the span over none
     "off_via_far": {**rows, "extra": "Metal5,84.0000,46.0000,TopMetal1,86.0000,48.0000,1.000e-06\n"},
     "header_only": {},
+    # strips cut from the rail and a cell's pin, one node off the rail: judged at the rail's width
+    "rail_over": {**rows, "extra": "Metal1,60.0000,20.0000,Metal1,60.0900,19.5000,5.000e-04\n"},
+    "rail_strip": {**rows, "extra": "Metal1,60.0000,20.0000,Metal1,60.0900,19.0000,3.000e-04\n"},
+    # pin metal that the rail does not carry: judged at Metal1's minimum width
+    "finger_far": {**rows, "extra": "Metal1,70.0000,17.9000,Metal1,70.1000,17.7000,2.000e-04\n"},
+    "finger_leaving_rail": {**rows, "extra": "Metal1,70.0000,20.0000,Metal1,70.1000,18.2000,2.000e-04\n"},
+    "beyond_rail_end": {**rows, "extra": "Metal1,100.2000,20.0000,Metal1,100.4000,19.6000,2.000e-04\n"},
 }
 for name, case in cases.items():
     os.makedirs(f"{folder}/ir_{name}", exist_ok=True)

@@ -56,6 +56,11 @@ expect FAIL density_via_far_from_nodes "no TopVia1 via of VDD at (84.0, 46.0)" $
 expect FAIL density_header_only "is empty" $DENSITY "$CASES/grid.def" "$CASES/ir_header_only"
 expect FAIL density_no_csv "no NET.current.csv" $DENSITY "$CASES/grid.def" "$CASES"
 expect FAIL density_missing_def "is missing" $DENSITY "$CASES/none.def" "$CASES/ir_good"
+expect FAIL density_rail_over "1 of 7 elements over the LEF DC limit, worst 113.64% on Metal1" $DENSITY "$CASES/grid.def" "$CASES/ir_rail_over"
+expect PASS density_rail_strip "0 of 7 elements over the LEF DC limit, worst 68.18% on Metal1" $DENSITY "$CASES/grid.def" "$CASES/ir_rail_strip"
+expect FAIL density_finger_far "1 of 7 elements over the LEF DC limit, worst 125.00% on Metal1" $DENSITY "$CASES/grid.def" "$CASES/ir_finger_far"
+expect FAIL density_finger_leaving_rail "1 of 7 elements over the LEF DC limit, worst 125.00% on Metal1" $DENSITY "$CASES/grid.def" "$CASES/ir_finger_leaving_rail"
+expect FAIL density_beyond_rail_end "1 of 7 elements over the LEF DC limit, worst 125.00% on Metal1" $DENSITY "$CASES/grid.def" "$CASES/ir_beyond_rail_end"
 
 # The same grid read from a database
 if openroad -no_init -exit -threads 2 <(printf 'read_lef %s\nread_def %s\nwrite_db %s\n' \
