@@ -145,15 +145,19 @@ snowbell-drc-repair:
 # 5_route_pre_eco.odb and the repaired one takes its place, before snowbell-final.
 ECO_HOLD_MARGIN ?= 0.02
 ECO_SETUP_MARGIN ?= 0.0
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
 snowbell-eco:
 	test -f $(SNOWBELL_RESULTS)/5_route_pre_eco.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_pre_eco.odb
 	ECO_INPUT=$(SNOWBELL_RESULTS)/5_route_pre_eco.odb ECO_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \
 	  ECO_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/snowbell/base/5_route_eco_drc.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  GLOBAL_ROUTE_ADJUSTMENTS="Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
-	  $(OPENROAD) flow/snowbell/route_eco.tcl > $(SNOWBELL_LOGS)/5_4_route_eco.log 2>&1 \
+	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/snowbell/route_eco.tcl \
+	  > $(SNOWBELL_LOGS)/5_4_route_eco.log 2>&1 \
 	  || (tail -n 20 $(SNOWBELL_LOGS)/5_4_route_eco.log; exit 1)
 	grep "^eco" $(SNOWBELL_LOGS)/5_4_route_eco.log
 
@@ -260,7 +264,7 @@ figures:
 
 # Reports of the placed levels
 TOP_VIEWS = KIT_SRAM=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram BANK_MACRO=RM_IHPSG13_1P_512x32_c2_bm_bist \
-  PARTITION_VIEWS=$(CHAN_GROUP_RESULTS)
+  PARTITION_VIEWS=$(CHAN_GROUP_RESULTS) LAYER_PARASITICS_FILE=flow/snowbell/layer_rc.tcl
 
 # Pictures of each level's final GDS, routing layers only; the top's carries its detailed
 # router's markers in red

@@ -13,7 +13,11 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 }
 read_db $::env(REPORT_DB)
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 proc worst {corner delay} {

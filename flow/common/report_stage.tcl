@@ -19,7 +19,11 @@ read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set parasitics $::env(REPORT_PARASITICS)
 if {$parasitics eq "extracted"} {
   # One nominal extraction serves both corners here, unlike sign-off's max and min RC.

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 source flow/snowbell/clock_leaves.tcl
+source flow/common/clock_fanout.tcl
 
 # Banks launched early
 # The tree builder balances a bank's clock pin with the registers. Moving the pin up the tree by
@@ -34,6 +35,37 @@ foreach bank [$block getInsts] {
   puts "clock: [$bank getName] moved up $level levels, now on [[$pin getNet] getName]"
 }
 estimate_parasitics -placement
+
+# A bank whose new driver stands farther than CLOCK_SINK_REACH gets a buffer beside its pin, as
+# other far sinks do. Placement h put banks 3 and 6 on one net of 207 fF, and bank 6's clock pin
+# saw 0.44 ns of slew against its 0.38 ns limit.
+set reach [ord::microns_to_dbu $::env(CLOCK_SINK_REACH)]
+set bank_buffers 0
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne $::env(BANK_MACRO)} {
+    continue
+  }
+  set pin [$bank findITerm A_CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$pin getAvgXY] found x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+    continue
+  }
+  # Out of the bank on its pin side
+  set outline [$bank getBBox]
+  set step [ord::microns_to_dbu 8.0]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {[$outline xMin] - $step}]
+  } else {
+    set x [expr {[$outline xMax] + $step}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$bank getName]/A_CLK"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name "bank_clock_buffer_$bank_buffers" -net_name "bank_clock_net_$bank_buffers"
+  incr bank_buffers
+}
+puts "clock: $bank_buffers buffers in front of far bank clock pins"
 
 # Lockup latches after the partitions
 # A lockup latch closes on the rising edge of the top's register tree, which reaches it about

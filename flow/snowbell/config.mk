@@ -44,6 +44,10 @@ export NORTH_PIN_PITCH = 8.16
 export PDN_TCL = flow/snowbell/pdn.tcl
 export POST_PDN_TCL = flow/snowbell/pdn_clip.tcl
 
+# Parasitic estimates: per-layer values fitted to the top's extraction, scaled per corner as
+# sign-off scales it (flow/snowbell/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = flow/snowbell/layer_rc.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -54,14 +58,13 @@ export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 T
 export BANK_METAL5_ADJUSTMENT = 0.6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 # The route stage repairs design rules, setup and hold on the global route's parasitics, with an
-# incremental route after each.
+# incremental route after each, and once more after its antenna repair (route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
-# The repairs work on estimated parasitics, which came out kinder than sign-off's extraction:
-# route e met setup at the global route (+0.026 ns) and missed it by 0.884 ns in sign-off at the
-# slow corner, on the register file's read decode, whose one-size gates drove up to 194 fF at
-# slews of 1.0 to 1.5 ns; 107 pins were over the slew limit and 48 over the capacitance limit. The
-# routed-database ECO cannot be routed back on this top (DRT-1010 at macro and partition pins), so
-# the repairs before it keep margins: 0.4 ns of setup, 0.1 ns of hold and 20% of slew and load.
+# Route e met setup at the global route (+0.026 ns) and missed it by 0.884 ns in sign-off at the
+# slow corner, on the register file's read decode. Margins of 0.4 ns and 20% (route g) left
+# -0.696 ns, since the platform's layer capacitance is half the extracted on Metal5; the
+# estimates now use values fitted to the extraction (layer_rc.tcl). The margins stay, because a
+# single net's extracted load still scatters by up to 30% about the fit.
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 20
@@ -87,6 +90,7 @@ export CLOCK_SINK_REACH = 150
 
 # Routing repairs
 export PRE_GLOBAL_ROUTE_TCL = flow/snowbell/eco.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/snowbell/route_repair.tcl
 
 # Detailed route and fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

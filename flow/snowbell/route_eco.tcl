@@ -1,13 +1,14 @@
 # Timing ECO on the routed top
 #
-# The last setup and hold misses after detailed routing are repaired on the routed database with
-# extracted parasitics: fillers out, repair_timing, legalisation of the new and resized cells only,
-# the wires of every net whose pins changed destroyed, an incremental global route and a detailed
-# route of those nets, fillers back in.
+# The last setup, hold, slew and load misses after detailed routing are repaired on the routed
+# database with extracted parasitics, scaled per corner as sign-off scales them: fillers out,
+# repair_design and repair_timing, legalisation of the new and resized cells only, then every
+# signal wire destroyed and the whole top routed again on its guides, fillers back in.
 #
 # Environment: ECO_INPUT and ECO_OUTPUT (databases), PLATFORM_DIR, KIT_SRAM, BANK_MACRO,
-# PARTITION_VIEWS, FILL_CELLS, GLOBAL_ROUTE_ADJUSTMENTS, ECO_REPORT (the router's DRC report),
-# ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ns).
+# PARTITION_VIEWS, FILL_CELLS, GLOBAL_ROUTE_ADJUSTMENTS, LAYER_PARASITICS_FILE, ECO_REPORT (the
+# router's DRC report), ECO_HOLD_MARGIN and ECO_SETUP_MARGIN (ns), ECO_SLEW_MARGIN and
+# ECO_CAP_MARGIN (%).
 define_corners slow fast
 read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -25,14 +26,33 @@ foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
 set ::clock_tree_built 1
 read_sdc constraints/snowbell/flow.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
+# Extraction as sign-off makes it
+# Cut resistances as the LEF gives them, the kit's nominal rules, and the capacitance of the
+# slow and fast corners scaled by 1.12 and 0.88 through the SPEF's unit.
 proc extracted {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef [file rootname $::env(ECO_OUTPUT)].spef
   write_spef $spef
-  read_spef $spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" corner_text]} {
+      error "eco: no '*C_UNIT 1 PF' line in $spef"
+    }
+    set out [open $scaled w]
+    puts -nonewline $out $corner_text
+    close $out
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Worst slack of one corner, or nothing when the corner times no path of that kind
@@ -49,12 +69,18 @@ proc report_worst {label} {
     puts [format "eco %s: %s setup %s ns, hold %s ns" $label $corner \
       [worst_slack $corner max] [worst_slack $corner min]]
   }
+  # The fanout count crashes unless a fanout report has run first in the session
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  puts [format "eco %s: %d slew, %d capacitance and %d fanout pins over" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }
 
 extracted
 report_worst before
 
-# A routed top that meets both margins at both corners is written as it stands
+# A routed top that meets both margins at both corners and every slew, load and fanout limit is
+# written as it stands
 set worst_setup 1e9
 set worst_hold 1e9
 foreach corner {slow fast} {
@@ -66,8 +92,11 @@ foreach corner {slow fast} {
   set worst_setup [expr {min($worst_setup, $setup)}]
   set worst_hold [expr {min($worst_hold, $hold)}]
 }
-if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_MARGIN)} {
-  puts "eco: setup and hold met with their margins, nothing to repair"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_MARGIN)
+    && $electrical == 0} {
+  puts "eco: setup and hold met with their margins and no electrical miss, nothing to repair"
   write_db $::env(ECO_OUTPUT)
   exit
 }
@@ -81,6 +110,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -99,37 +129,47 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a new, resized or moved cell
-set touched [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed_cells
   }
 }
-dict for {name net} $touched {
+
+# Every signal wire destroyed
+# Routing only the touched nets again stops the detailed router on this top (DRT-1010): it reads
+# the jogged pin-access wires left at the banks', partitions' and ports' pins as non-orthogonal
+# (route e and its repair trials in runs/snowbell_second_floorplan.rst). With every wire gone the
+# router starts from its own pin access on the kept guides, as in the route stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "eco: $changed_cells cells new, resized or moved; [dict size $touched] nets rerouted"
+puts "eco: $changed_cells cells new, resized or moved; $rerouted nets routed again"
 
 global_route -end_incremental -allow_congestion
-# On this top the router stops here (DRT-1010): it reads the jogged pin-access wires at the
-# banks', partitions' and ports' pins as non-orthogonal, and routing those nets again as well did
-# not help (routes e and its repair trials in runs/snowbell_second_floorplan.rst). So the route
-# stage's repair keeps margins that leave this stage nothing to do (flow/snowbell/config.mk).
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORT)
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORT)]
+detailed_route {*}$route_args
+
+# Antenna repair rounds as in the route stage
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+if {[check_antennas]} {
+  error "eco: antenna violations left after $rounds repair rounds"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -38,8 +38,8 @@ set segments [scan::cut $order $chains]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set tail [scan::port_net $block "scan_out\[$chain\]"]
   set driver [$tail getFirstOutput]
-  # Synthesis puts a buffer in front of the output port
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  # Synthesis puts a buffer in front of the output port, and placement's repair can add more
+  while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set tail [[[$driver getInst] findITerm A] getNet]
     set driver [$tail getFirstOutput]
   }

@@ -17,7 +17,11 @@ read_db $results/6_final.odb
 # Functional constraints with the tree in place
 set ::clock_tree_built 1
 read_sdc constraints/snowbell/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 write_timing_model -library_name snowbell_$corner -cell_name snowbell $results/snowbell_$corner.lib
