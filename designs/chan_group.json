@@ -32,44 +32,26 @@
     "sync": false
   },
   "bench": {
-    "top": "snowbell_tb",
+    "top": "chan_group_tb",
     "files": [
-      "rtl/apb_bridge.sv",
-      "rtl/bank_pool.sv",
-      "rtl/pool_bank.sv",
-      "rtl/reg_file.sv",
-      "rtl/reset_sync.sv",
-      "rtl/scan_lockup.sv",
-      "rtl/snowbell.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/top_credit.sv",
-      "rtl/top_egress.sv",
-      "rtl/top_ingress.sv",
-      "tb/snowbell_tb_pkg.sv",
-      "tb/apb_master.sv",
-      "tb/stream_sender.sv",
-      "tb/egress_checker.sv",
-      "tb/snowbell_tb.sv"
+      "tests/unit/chan_group/bench.vlt",
+      "tests/unit/chan_group/chan_group_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload",
-      "+test=mixed",
-      "+test=review_credits",
-      "+test=review_disable",
-      "+test=review_remap",
-      "+test=settings_isolation",
-      "+test=disable_drop",
-      "+test=late_beat",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_min",
-      "+test=reset_xfer"
+      "+test=workload +stall=20 +seed=3",
+      "+test=reset +stall=10 +seed=5",
+      "+test=fifo_full",
+      "+test=orders +stall=20 +seed=6",
+      "+test=discards +seed=7",
+      "+test=rules +stall=10 +seed=4",
+      "+test=mixed +stall=35 +credit_delay=3 +seed=2",
+      "+test=stops +stall=15 +seed=8",
+      "+test=counters +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

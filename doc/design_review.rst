@@ -182,10 +182,10 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - Six partition mutants cannot be reached through the top, so the partition's mutant draw
        fails on the top bench alone.
      - Minor
-     - A bench at the partition's own ports with a model of the pool, registered as an extra
-       bench of the partition's sign-off. Mutants that no input can reach stay listed with the
-       computation that shows it.
-     - ``runs/partition_bench.rst`` (draws reach 27 of 30 and 19 of 20)
+     - A bench at the partition's own ports with a model of the pool, which is the partition's
+       design bench, so that it also counts at a release; the top bench is its extra bench.
+       Mutants that no input can reach stay listed with the computation that shows it.
+     - ``runs/partition_bench.rst`` (27 of 30 and 19 of 20 by the partition's bench alone)
    * - 21
      - The column does not hold a strip, four banks and a centred corridor. 4 x 416.64 + 150 +
        150 um leaves 5.7 um of a 1,972 um core for every keep-out, and a centred corridor leaves

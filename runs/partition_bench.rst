@@ -164,3 +164,55 @@ Open
   rests on it revisited.
 - The bench ignores ``+period_ns`` because of the Verilator fault above.
 - Coverage and gate-level simulation were not run with the extra bench.
+
+The partition's bench as its design bench
+-----------------------------------------
+
+An extra bench does not count at a release, so the partition's draw would have been 80% there.
+The partition's own bench is now the design bench of ``designs/chan_group.json``, and the top
+bench is its extra bench. Alone, its six runs caught 25 of 30 and 16 of 20: mutants 17 (slot 2's
+``CHANNEL`` register) and 20 (the slot bit of a write tag) had been caught only through the top.
+Three checks and three runs were added, each written from the specification and seen to fail
+on the mutant it answers:
+
+* Every slot's ``MODE``, ``STEP`` and ``CHANNEL`` are read back after they are written
+  (mutant 17: "slot 2 CHANNEL as written reads 0000000e, expected 0000000a").
+* Every pool request must fall in one of the slots' channel regions.
+* Run ``stops`` stops the slots in turn while one runs on and is compared exactly (mutants 20
+  and 90).
+* Run ``counters`` sends 65,540 beats without a packet start, so that a slot's
+  ``DISCARD_COUNT`` saturates at 0xFFFF, and checks that a new enable clears it (mutants 97 and
+  104).
+* Run ``workload`` prints ``FIGURE cycles`` for sign-off.
+
+As design bench the partition's bench met the same Verilator fault as above in a new form: with
+sign-off's clock and reset probe bound into ``chan_group``, the generated code took ``int'()`` of
+the interleaver's 4-bit branch number as signed, and four runs failed on their samples.
+``tests/unit/chan_group/bench.vlt`` keeps ``grp_interleaver`` out of line, which cleared it in
+every build that was tried::
+
+  signoff run signoff/chan_group.toml --only design,bench,coverage,mutants -j 3 --out build/mutrel/out_final
+
+  PASS  design   14 of 14
+  PASS  bench    12 of 12 items passed (9 runs)
+  PASS  coverage lines 99.649 % (851 of 854), branches 99.413 % (339 of 341)
+  PASS  mutants  all: 90 %, 27 of 30 caught (1 proved equivalent); control: 95 %, 19 of 20
+          note: all: 90.0% by the design's own bench alone
+          note: control: 95.0% by the design's own bench alone
+
+The gate-level simulation with the new bench passed 18 of 18 (``--only gatesim``). Mutants 1,
+2, 22 and 96 still survive, for the reasons above. The partition's power now comes from this
+bench's ``workload`` run: 35.83 mW against 33.01 mW from the top's (``--only power``), so the
+top, which counts each partition at its own run's figure, is judged on the higher value.
+
+The whole sign-off run of the partition (run i's layout, the new design bench, ``signoff run
+signoff/chan_group.toml -j 3 --record``) then ended::
+
+  PASS  gatesim      18 of 18 items passed, 1489 s
+  PASS  mutants      2 of 2 items passed, 1681 s
+  SIGNOFF PASS chan_group: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  figures: bench_cycles=33056 ... power_mw=35.833 ... setup_slack_ns=0.2441 hold_slack_ns=0.079392
+
+and ``runs/signoff.csv`` holds its figures: the bench figures of the top bench are gone from the
+partition's row, ``bench_cycles`` is 33,056 and the power 35.83 mW; the layout's figures are
+unchanged.

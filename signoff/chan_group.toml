@@ -13,7 +13,7 @@ gds = "build/flow/results/ihp-sg13g2/chan_group/base/6_final_filled.gds"
 # alone every one of them passes but those of Metal5, TopMetal1 and TopMetal2 (record
 # chan_group_fill).
 
-# The pool's banks are outside the partition; the bench, which tests it where it stands, needs them
+# The pool's banks are outside the partition, and the top bench needs them
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -66,18 +66,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after global placement"
 
-# The partition's own bench, with a model of the pool, for what the top cannot send: a beat into
-# a full FIFO, MODE codes 5 to 7, a packet running on past 47 beats at one beat a cycle, and a
-# reset between two clock edges
+# The top bench tests the partition where it stands, behind the top's register file, credits and
+# pool. The design's bench is the partition's own (tests/unit/chan_group), with a model of the
+# pool, because only at the partition's ports can a test send what the top never does: a beat
+# into a full FIFO, MODE codes 5 to 7, a packet running on past 47 beats at one beat a cycle and
+# a reset between two clock edges. Only the design's bench counts at a release.
 [[extra_bench]]
-top = "chan_group_tb"
-files = ["tests/unit/chan_group/chan_group_tb.sv"]
+top = "snowbell_tb"
+files = ["rtl/apb_bridge.sv", "rtl/bank_pool.sv", "rtl/pool_bank.sv", "rtl/reg_file.sv", "rtl/reset_sync.sv",
+         "rtl/scan_lockup.sv", "rtl/snowbell.sv", "rtl/sync_2ff.sv", "rtl/top_credit.sv", "rtl/top_egress.sv",
+         "rtl/top_ingress.sv", "tb/snowbell_tb_pkg.sv", "tb/apb_master.sv", "tb/stream_sender.sv",
+         "tb/egress_checker.sv", "tb/snowbell_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=reset +stall=10 +seed=5",
-  "+test=fifo_full",
-  "+test=orders +stall=20 +seed=6",
-  "+test=discards +seed=7",
-  "+test=rules +stall=10 +seed=4",
-  "+test=mixed +stall=35 +credit_delay=3 +seed=2"
+  "+test=workload",
+  "+test=mixed",
+  "+test=review_credits",
+  "+test=review_disable",
+  "+test=review_remap",
+  "+test=settings_isolation",
+  "+test=disable_drop",
+  "+test=late_beat",
+  "+test=reset_core",
+  "+test=reset_apb",
+  "+test=reset_min",
+  "+test=reset_xfer"
 ]

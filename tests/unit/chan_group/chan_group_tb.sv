@@ -240,6 +240,7 @@ module chan_group_tb;
   int          reads_issued = 0;
   int          writes_issued = 0;
   int          reads_served = 0;
+  int          slot_channel [4] = '{-1, -1, -1, -1};
 
   initial begin
     for (int word = 0; word < 4096; word++) begin
@@ -251,6 +252,19 @@ module chan_group_tb;
     mem_rsp_rdata = '0;
     mem_req_credit = 1'b0;
   end
+
+  // Channel c owns the 281 words from word 341c
+  localparam int REGION_USED = 281;
+
+  function automatic bit in_region(input logic [11:0] address);
+    for (int s = 0; s < 4; s++) begin
+      if (slot_channel[s] >= 0 && int'(address) >= REGION_WORDS * slot_channel[s]
+          && int'(address) < REGION_WORDS * slot_channel[s] + REGION_USED) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // The pool's landing FIFO and return path are reset with the partition
   always @(posedge clk or negedge rst_n) begin
@@ -287,6 +301,9 @@ module chan_group_tb;
         end
       end
       if (mem_req_valid) begin
+        if (!in_region(mem_req_addr)) begin
+          fail($sformatf("pool request to word %0d, outside the regions of the slots' channels", mem_req_addr));
+        end
         landing.push_back('{write: mem_req_write, addr: mem_req_addr, mask: mem_req_mask, data: mem_req_wdata});
         if (mem_req_write) begin
           writes_issued++;
@@ -446,6 +463,10 @@ module chan_group_tb;
     slot_write(slot, REG_MODE, {27'd0, annex_c, 1'b0, 3'(code)});
     slot_write(slot, REG_STEP, step);
     slot_write(slot, REG_CHANNEL, 32'(channel));
+    expect_register(slot, REG_MODE, 32'hFFFF_FFFF, {27'd0, annex_c, 1'b0, 3'(code)}, "MODE as written");
+    expect_register(slot, REG_STEP, 32'hFFFF_FFFF, step, "STEP as written");
+    expect_register(slot, REG_CHANNEL, 32'hFFFF_FFFF, 32'(channel), "CHANNEL as written");
+    slot_channel[slot] = channel;
     slot_write(slot, REG_CTRL, 32'd1);
     running[slot] = 1'b1;
     credits[slot] = 4;
@@ -785,13 +806,98 @@ module chan_group_tb;
     end
   endtask
 
+  // Slots stopped one after another while the last one runs on. Every request and return of the
+  // stopped slots ends with them, and the running slot's samples stay exact to the end.
+  task automatic run_stops();
+    int channel [2][4] = '{'{1, 3, 6, 8}, '{7, 2, 9, 0}};
+    int last [2] = '{2, 1};
+    int first_stops [2][2] = '{'{0, 1}, '{2, 3}};
+    int second_stop [2] = '{3, 0};
+
+    for (int round = 0; round < 2; round++) begin
+      int running_slot;
+      running_slot = last[round];
+      for (int s = 0; s < 4; s++) begin
+        start_slot(s, channel[round][s], 256, 1'b0, STEP_MAX, 1'b1);
+        queue_packets(s, channel[round][s], 0, CHANNEL_BEATS);
+      end
+
+      wait_samples(running_slot, 800);
+      for (int k = 0; k < 2; k++) begin
+        checking[first_stops[round][k]] = 1'b0;
+        stop_slot(first_stops[round][k]);
+      end
+      wait_samples(running_slot, 1600);
+      checking[second_stop[round]] = 1'b0;
+      stop_slot(second_stop[round]);
+
+      wait_checked();
+      expect_register(running_slot, REG_STATUS, 32'h1F, 32'h05, "STATUS of the slot left running");
+      expect_register(running_slot, REG_PAD, 32'hFFFF, 32'd0, "PAD_COUNT of the slot left running");
+      expect_register(running_slot, REG_NULL, 32'hFFFF, 32'd0, "NULL_COUNT of the slot left running");
+      $display("slot %0d %s running on alone: %0d samples compared", running_slot,
+               slot_case[running_slot], checked[running_slot]);
+      stop_slot(running_slot);
+    end
+  endtask
+
+  // Discard counters driven to saturation, 65,540 beats without sop on every slot one after
+  // another, then cleared by a fresh enable
+  task automatic run_counters();
+    int channel [4] = '{4, 8, 1, 11};
+    int waited;
+
+    for (int s = 0; s < 4; s++) begin
+      start_slot(s, channel[s], 256, 1'b0, STEP_MAX, 1'b0);
+      queue_packets(s, channel[s], 0, 2 * PACKET_BEATS);
+      queue_forced(s, 65_540, 1'b1);
+    end
+    waited = 0;
+    while (waited < 400_000 && (beat_queue[0].size() + beat_queue[1].size() + beat_queue[2].size()
+                                + beat_queue[3].size()) != 0) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (1_000) @(posedge clk);
+
+    for (int s = 0; s < 4; s++) begin
+      if (credits[s] != 4 || credits_back[s] != beats_sent[s]) begin
+        fail($sformatf("slot %0d: %0d beats sent, %0d credits back, %0d held", s, beats_sent[s],
+                       credits_back[s], credits[s]));
+      end
+      expect_register(s, REG_DISCARD, 32'hFFFF_FFFF, 32'h0000_FFFF, "DISCARD_COUNT at saturation");
+      $display("slot %0d: %0d beats sent, DISCARD_COUNT saturated", s, beats_sent[s]);
+      stop_slot(s);
+      start_slot(s, channel[s], 256, 1'b0, STEP_MAX, 1'b0);
+      expect_register(s, REG_STATUS, 32'h18, 32'h00, "STATUS flags after the enable");
+      expect_register(s, REG_PAD, 32'hFFFF_FFFF, 32'd0, "PAD_COUNT after the enable");
+      expect_register(s, REG_NULL, 32'hFFFF_FFFF, 32'd0, "NULL_COUNT after the enable");
+      expect_register(s, REG_DISCARD, 32'hFFFF_FFFF, 32'd0, "DISCARD_COUNT after the enable");
+    end
+    for (int s = 0; s < 4; s++) begin
+      stop_slot(s);
+    end
+  endtask
+
+  task automatic wait_samples(input int slot, input int count);
+    int waited;
+    waited = 0;
+    while (checked[slot] < count && waited < 100_000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (checked[slot] < count) begin
+      fail($sformatf("slot %0d gave only %0d samples", slot, checked[slot]));
+    end
+  endtask
+
   // Sequence
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    // Run: mixed, workload, rules, reset, fifo_full, orders or discards
+    // Run: mixed, workload, rules, reset, fifo_full, orders, discards, stops or counters
     void'($value$plusargs("test=%s", test_name));
     // Pool stall in percent of cycles, and cycles from a pop to its credit pulse
     void'($value$plusargs("stall=%d", stall_percent));
@@ -841,10 +947,13 @@ module chan_group_tb;
       "fifo_full": run_fifo_full();
       "orders":    run_orders();
       "discards":  run_discards();
+      "stops":     run_stops();
+      "counters":  run_counters();
       default:     fail({"unknown test ", test_name});
     endcase
 
-    $display("reads %0d, writes %0d, cycles %0d", reads_issued, writes_issued, cycle);
+    $display("reads %0d, writes %0d", reads_issued, writes_issued);
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
