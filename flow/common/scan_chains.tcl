@@ -155,6 +155,29 @@ proc scan::drive_port {block name net} {
   $buffer setPlacementStatus PLACED
 }
 
+# A buffer beside an input port's pin, for a chain that starts at the port: the flow buffers the
+# ports before the chains exist. Returns the buffer's output net.
+proc scan::take_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set port_net [scan::port_net $block $name]
+  set tag [string map {[ _ ] {}} $name]
+  set net [odb::dbNet_create $block "${tag}_buffered"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_port_buffer_$tag"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set inset [ord::microns_to_dbu 10.0]
+  set x [expr {min(max([$box xMin], [$die xMin] + $inset), [$die xMax] - $inset - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$die yMin] + $inset), [$die yMax] - $inset)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 proc scan::report {name flops} {
   set length 0
   set previous {}

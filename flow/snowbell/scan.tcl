@@ -54,7 +54,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Chain 8
 set apb_order [scan::keep_stages_together [scan::snake $apb_flops $column 0]]
-set last [scan::stitch $block [scan::port_net $block "scan_in\[8\]"] $apb_order]
+set last [scan::stitch $block [scan::take_port $block "scan_in\[8\]"] $apb_order]
 scan::drive_port $block "scan_out\[8\]" $last
 scan::report "chain 8" $apb_order
 
