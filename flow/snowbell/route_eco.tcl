@@ -64,16 +64,39 @@ proc worst_slack {corner delay} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Cells over the library's fanout limit of 8, as sign-off counts them: OpenSTA counts the
+# antenna diodes on a net as loads, sign-off does not (route g: 67 against 36 at one buffer).
+# A partition's outputs have no fanout limit in its Liberty.
+proc fanout_misses {} {
+  set misses 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net isSpecial] || $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+proc electrical_misses {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_misses]]
+}
+
 proc report_worst {label} {
   foreach corner {slow fast} {
     puts [format "eco %s: %s setup %s ns, hold %s ns" $label $corner \
       [worst_slack $corner max] [worst_slack $corner min]]
   }
-  # The fanout count crashes unless a fanout report has run first in the session
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  puts [format "eco %s: %d slew, %d capacitance and %d fanout pins over" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+  puts [format "eco %s: %d slew, %d capacitance and %d fanout pins over" $label {*}[electrical_misses]]
 }
 
 extracted
@@ -92,8 +115,7 @@ foreach corner {slow fast} {
   set worst_setup [expr {min($worst_setup, $setup)}]
   set worst_hold [expr {min($worst_hold, $hold)}]
 }
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [sta::max_fanout_violation_count]}]
+set electrical [tcl::mathop::+ {*}[electrical_misses]]
 if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_MARGIN)
     && $electrical == 0} {
   puts "eco: setup and hold met with their margins and no electrical miss, nothing to repair"
