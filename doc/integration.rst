@@ -312,10 +312,11 @@ partition's request register, for every partition and bank. The table sets the t
 side by side for all 32 pairs. The pool test (``bash tests/pool/run.sh``, RTL) counts the
 cycles of an uncontended read, and it also reads both bank columns from two partitions in the
 same cycle (192 read pairs, every one in 7 cycles). The timing columns come from
-``make flat-timing`` on the sign-off layout of route g, both levels flat on extracted parasitics
+``make flat-timing`` on the sign-off layout of route h, both levels flat on extracted parasitics
 in the ``func`` mode, and give each pair's worst slack over its seven stages with the stage.
-Stage 1-2, from a landing FIFO to a bank request register, misses setup at the slow corner for
-two pairs, both from an east partition to bank 0 at the north end of the west column.
+Every stage of every pair meets setup at slow and hold at slow and fast. The least setup slack
+is +0.834 ns (stage 1-2, group 1 to bank 2) and the least hold slack +0.086 ns at fast (stage
+2-3, group 0 to bank 0).
 
 .. list-table::
    :header-rows: 1
@@ -327,164 +328,164 @@ two pairs, both from an east partition to bank 0 at the north end of the west co
      - Worst hold, fast (stage)
    * - group 0, bank 0
      - 7 cycles
-     - +0.903 (1-2)
-     - +0.231 (2-3)
-     - +0.067 (2-3)
+     - +1.159 (3-4)
+     - +0.272 (2-3)
+     - +0.086 (2-3)
    * - group 0, bank 1
      - 7 cycles
-     - +1.387 (3-4)
-     - +0.435 (2-3)
-     - +0.149 (2-3)
+     - +1.253 (3-4)
+     - +0.393 (2-3)
+     - +0.148 (2-3)
    * - group 0, bank 2
      - 7 cycles
-     - +1.021 (1-2)
-     - +0.309 (2-3)
-     - +0.086 (2-3)
+     - +1.483 (3-4)
+     - +0.492 (2-3)
+     - +0.125 (2-3)
    * - group 0, bank 3
      - 7 cycles
-     - +0.914 (1-2)
-     - +0.305 (2-3)
-     - +0.141 (2-3)
+     - +1.058 (1-2)
+     - +0.200 (2-3)
+     - +0.105 (2-3)
    * - group 0, bank 4
      - 7 cycles
-     - +0.611 (1-2)
-     - +0.440 (2-3)
-     - +0.115 (2-3)
+     - +1.489 (1-2)
+     - +0.478 (2-3)
+     - +0.116 (2-3)
    * - group 0, bank 5
      - 7 cycles
-     - +1.467 (3-4)
-     - +0.549 (3-4)
-     - +0.183 (2-3)
+     - +1.549 (3-4)
+     - +0.424 (3-4)
+     - +0.134 (3-4)
    * - group 0, bank 6
      - 7 cycles
-     - +0.971 (1-2)
-     - +0.456 (2-3)
-     - +0.165 (2-3)
+     - +1.294 (3-4)
+     - +0.516 (2-3)
+     - +0.169 (2-3)
    * - group 0, bank 7
      - 7 cycles
-     - +0.512 (1-2)
-     - +0.205 (2-3)
-     - +0.026 (2-3)
+     - +1.464 (3-4)
+     - +0.334 (2-3)
+     - +0.099 (2-3)
    * - group 1, bank 0
      - 7 cycles
-     - -0.083 (1-2)
-     - +0.231 (2-3)
-     - +0.067 (2-3)
+     - +1.159 (3-4)
+     - +0.272 (2-3)
+     - +0.086 (2-3)
    * - group 1, bank 1
      - 7 cycles
-     - +1.387 (3-4)
-     - +0.435 (2-3)
-     - +0.091 (5-6)
+     - +1.253 (3-4)
+     - +0.393 (2-3)
+     - +0.148 (2-3)
    * - group 1, bank 2
      - 7 cycles
-     - +0.450 (1-2)
-     - +0.309 (2-3)
-     - +0.086 (2-3)
+     - +0.834 (1-2)
+     - +0.492 (2-3)
+     - +0.125 (2-3)
    * - group 1, bank 3
      - 7 cycles
-     - +0.124 (1-2)
-     - +0.305 (2-3)
-     - +0.091 (5-6)
+     - +1.095 (1-2)
+     - +0.200 (2-3)
+     - +0.105 (2-3)
    * - group 1, bank 4
      - 7 cycles
-     - +0.082 (1-2)
-     - +0.440 (2-3)
-     - +0.115 (2-3)
+     - +1.496 (3-4)
+     - +0.478 (2-3)
+     - +0.116 (2-3)
    * - group 1, bank 5
      - 7 cycles
-     - +1.467 (3-4)
-     - +0.549 (3-4)
-     - +0.155 (5-6)
+     - +1.549 (3-4)
+     - +0.424 (3-4)
+     - +0.134 (3-4)
    * - group 1, bank 6
      - 7 cycles
-     - +0.636 (1-2)
-     - +0.456 (2-3)
-     - +0.155 (5-6)
+     - +1.271 (1-2)
+     - +0.516 (2-3)
+     - +0.151 (5-6)
    * - group 1, bank 7
      - 7 cycles
-     - +0.183 (1-2)
-     - +0.205 (2-3)
-     - +0.026 (2-3)
+     - +1.464 (3-4)
+     - +0.334 (2-3)
+     - +0.099 (2-3)
    * - group 2, bank 0
      - 7 cycles
-     - +0.895 (1-2)
-     - +0.231 (2-3)
-     - +0.067 (2-3)
+     - +1.159 (3-4)
+     - +0.272 (2-3)
+     - +0.086 (2-3)
    * - group 2, bank 1
      - 7 cycles
-     - +1.387 (3-4)
-     - +0.435 (2-3)
-     - +0.149 (2-3)
+     - +1.253 (3-4)
+     - +0.393 (2-3)
+     - +0.148 (2-3)
    * - group 2, bank 2
      - 7 cycles
-     - +1.208 (1-2)
-     - +0.309 (2-3)
-     - +0.086 (2-3)
+     - +1.483 (3-4)
+     - +0.492 (2-3)
+     - +0.125 (2-3)
    * - group 2, bank 3
      - 7 cycles
-     - +1.272 (1-2)
-     - +0.305 (2-3)
-     - +0.141 (2-3)
+     - +1.058 (1-2)
+     - +0.200 (2-3)
+     - +0.105 (2-3)
    * - group 2, bank 4
      - 7 cycles
-     - +0.595 (1-2)
-     - +0.440 (2-3)
-     - +0.115 (2-3)
+     - +1.356 (1-2)
+     - +0.478 (2-3)
+     - +0.116 (2-3)
    * - group 2, bank 5
      - 7 cycles
-     - +1.467 (3-4)
-     - +0.549 (3-4)
-     - +0.183 (2-3)
+     - +1.549 (3-4)
+     - +0.424 (3-4)
+     - +0.134 (3-4)
    * - group 2, bank 6
      - 7 cycles
-     - +0.750 (1-2)
-     - +0.456 (2-3)
-     - +0.165 (2-3)
+     - +1.294 (3-4)
+     - +0.516 (2-3)
+     - +0.169 (2-3)
    * - group 2, bank 7
      - 7 cycles
-     - +1.238 (1-2)
-     - +0.205 (2-3)
-     - +0.026 (2-3)
+     - +1.464 (3-4)
+     - +0.334 (2-3)
+     - +0.099 (2-3)
    * - group 3, bank 0
      - 7 cycles
-     - -0.253 (1-2)
-     - +0.231 (2-3)
-     - +0.067 (2-3)
+     - +1.159 (3-4)
+     - +0.272 (2-3)
+     - +0.086 (2-3)
    * - group 3, bank 1
      - 7 cycles
-     - +0.891 (1-2)
-     - +0.410 (5-6)
-     - +0.144 (5-6)
+     - +1.163 (1-2)
+     - +0.393 (2-3)
+     - +0.148 (2-3)
    * - group 3, bank 2
      - 7 cycles
-     - +0.947 (1-2)
-     - +0.309 (2-3)
-     - +0.086 (2-3)
+     - +1.483 (3-4)
+     - +0.492 (2-3)
+     - +0.125 (2-3)
    * - group 3, bank 3
      - 7 cycles
-     - +0.336 (1-2)
-     - +0.305 (2-3)
-     - +0.141 (2-3)
+     - +0.924 (1-2)
+     - +0.200 (2-3)
+     - +0.105 (2-3)
    * - group 3, bank 4
      - 7 cycles
-     - +0.528 (1-2)
-     - +0.423 (5-6)
-     - +0.115 (2-3)
+     - +1.339 (1-2)
+     - +0.478 (2-3)
+     - +0.116 (2-3)
    * - group 3, bank 5
      - 7 cycles
-     - +1.467 (3-4)
-     - +0.423 (5-6)
-     - +0.155 (5-6)
+     - +1.549 (3-4)
+     - +0.424 (3-4)
+     - +0.134 (3-4)
    * - group 3, bank 6
      - 7 cycles
-     - +0.853 (1-2)
-     - +0.423 (5-6)
-     - +0.155 (5-6)
+     - +1.294 (3-4)
+     - +0.516 (2-3)
+     - +0.169 (2-3)
    * - group 3, bank 7
      - 7 cycles
-     - +0.868 (1-2)
-     - +0.205 (2-3)
-     - +0.026 (2-3)
+     - +1.464 (3-4)
+     - +0.334 (2-3)
+     - +0.099 (2-3)
 
 
 Power
@@ -500,9 +501,10 @@ the two run side by side for more than 50 um (the kit's TM2.bR rule).
 The static IR drop limit of 3% per rail is shared between the block's two levels: 2% (24 mV)
 at the top, counted from the strap ends, and 1% (12 mV) in a partition, counted from its
 TopMetal1 supply pins. The chip's drop up to the strap ends comes on top of that. Sign-off of
-route g measured 0.80% (VDD) and 0.47% (VSS) at the top and 0.11% in a partition (run i). The
-power is 165.5 mW at the typical corner in the bench's workload, all twelve channels at the
-highest rate (sign-off of route g, each partition counted with the 33.0 mW of its own run).
+route h measured 0.77% (VDD) and 0.42% (VSS) at the top and 0.11% in a partition (run i). The
+power is 176.7 mW at the typical corner in the top bench's workload, all twelve channels at the
+highest rate (sign-off of route h, each partition counted with the 35.8 mW of its own bench's
+workload).
 
 Hand-off
 --------

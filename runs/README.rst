@@ -477,7 +477,42 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 468,900 (top's own cells)
      - 52.65%
+   * - `partition_bench`_ (run i's layout)
+     - chan_group
+     - c22d5a2
+     - sign-off, partition bench as design bench, recorded
+     - 0.244
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 740,090
+     - 69.7%
+   * - `snowbell_closure`_ (h)
+     - snowbell
+     - 4ea3509
+     - global route, fitted estimates
+     - 0.43
+     - 
+     - 0.03
+     - 0
+     - 
+     - 
+     - 52.65%
+   * - `snowbell_closure`_ (h)
+     - snowbell
+     - c22d5a2
+     - sign-off of route h
+     - 0.179
+     - 0.000
+     - 0.035
+     - 0
+     - 0
+     - 481,300 (top's own cells)
+     - 52.65%
 
+.. _snowbell_closure: snowbell_closure.rst
+.. _partition_bench: partition_bench.rst
 .. _chan_group_fill: chan_group_fill.rst
 .. _chan_group_signoff_sixth: chan_group_signoff_sixth.rst
 .. _snowbell_second_floorplan: snowbell_second_floorplan.rst
