@@ -227,6 +227,11 @@ in 0.44 um). Its cells were not traced.
 ``make tm2-spacing`` passes (closest wide TopMetal2 lines 14 um apart). ``make check-floorplan``
 and ``make check-floorplan-selftest-top`` pass. ``runs/snowbell_routed.png`` is route h.
 
-Not run on route h: the routed-database ECO's detailed route, and a sign-off run with the new
-pending rows in place (the run above had them taken off, so it says FAIL where the list would
-make it OPEN).
+With the two misses on the pending list, a second whole run on the same layout
+(``signoff run signoff/snowbell.toml -j 6 --out build/signoff/snowbell.h2``) ends::
+
+    OPEN  electrical   18 of 19 items passed, 262 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN snowbell (not signed off): 29 passed; open: electrical, record; not applicable: frozen, rebuilt, faults
+
+Not run on route h: the routed-database ECO's detailed route.

@@ -26,7 +26,8 @@ top's sign-off run on route h (`runs/snowbell_closure.rst`, commit c22d5a2 with 
 slow, hold +0.035 ns at fast), slew, load and fanout, routing, drc, lvs, antenna, equivalence
 and RTL on every partition pin, gatesim, clocks, grid, IR, levels and the die-area goal. It
 fails on one item, `scan_in[8]` reaching a flop with no buffer, and so has no record row yet;
-both stand in `signoff/pending`. The flow now buffers that port (`scan::take_port`), but the
+both stand in `signoff/pending`, with which the run ends `SIGNOFF OPEN snowbell: 29 passed; open:
+electrical, record`. The flow now buffers that port (`scan::take_port`), but the
 routed top has not been rebuilt with it. The setup miss of routes e and g came from the flow's
 parasitic estimates, which gave Metal5 half its extracted capacitance; the top's estimates are
 now fitted to its extraction (`flow/snowbell/layer_rc.tcl`). The RTL was frozen at commit
