@@ -169,7 +169,7 @@ if {$mode ne "func"} {
 # continue a trace.
 set registers {}
 foreach cell [all_registers -edge_triggered -cells] {
-  dict set registers [get_full_name $cell] 1
+  dict set registers [get_full_name $cell] $cell
 }
 
 proc is_data {pin} {
@@ -323,6 +323,19 @@ foreach group {0 1 2 3} {
     $partition/mem_req_mask[*] $partition/mem_req_wdata[*]"]
   set response_pins($group) [get_pins "$partition/mem_rsp_valid $partition/mem_rsp_rdata[*]"]
   set landing($group) [registers_from $request_pins($group) fanout]
+  # The landing FIFO's read pointer and count select its head and make the head's valid, so
+  # stage 1-2 starts at them as well as at its entries
+  set landing_control($group) {}
+  foreach name [dict keys $registers] {
+    foreach prefix [list "u_pool.g_landing\[$group\].landing_read_ptr\[" "u_pool.g_landing\[$group\].landing_count\["] {
+      if {[string first $prefix $name] == 0} {
+        lappend landing_control($group) [dict get $registers $name]
+      }
+    }
+  }
+  if {[llength $landing_control($group)] != 5} {
+    fail "group $group: [llength $landing_control($group)] landing read pointer and count registers found, 5 expected"
+  }
   set return_landing($group) [registers_from $response_pins($group) fanin]
   set returns($group) [registers_from [data_pins $return_landing($group)] fanin]
 }
@@ -355,7 +368,8 @@ dict for {bank macro} $banks {
 puts ""
 puts "Stage registers found"
 foreach group {0 1 2 3} {
-  puts [format "  group %d: %3d landing, %2d return landing" $group [llength $landing($group)] [llength $return_landing($group)]]
+  puts [format "  group %d: %3d landing, %d landing pointer and count, %2d return landing" $group [llength $landing($group)] \
+    [llength $landing_control($group)] [llength $return_landing($group)]]
 }
 dict for {bank macro} $banks {
   puts [format "  bank %d: %3d bank request, %2d beside the SRAM, %3d bank output" $bank [llength $bank_request($bank)] \
@@ -385,7 +399,7 @@ foreach group {0 1 2 3} {
     set channel [expr {$bank / 4}]
     set queries [list \
       "0-1 $group" [list -through $request_pins($group) -to [capture_pins $landing($group)]] \
-      "1-2 $group $bank" [list -from $landing($group) -to [capture_pins $bank_request($bank)]] \
+      "1-2 $group $bank" [list -from [concat $landing($group) $landing_control($group)] -to [capture_pins $bank_request($bank)]] \
       "2-3 $bank" [list -from $bank_request($bank) -to [concat $sram_inputs($bank) [capture_pins $shadow($bank)]]] \
       "3-4 $bank" [list -from [concat $sram_clock($bank) $shadow($bank)] -to [capture_pins $bank_output($bank)]] \
       "4-5 $group $bank" [list -from $bank_output($bank) -to [capture_pins $return_pair]] \
