@@ -312,11 +312,13 @@ partition's request register, for every partition and bank. The table sets the t
 side by side for all 32 pairs. The pool test (``bash tests/pool/run.sh``, RTL) counts the
 cycles of an uncontended read, and it also reads both bank columns from two partitions in the
 same cycle (192 read pairs, every one in 7 cycles). The timing columns come from
-``make flat-timing`` on the sign-off layout of route h, both levels flat on extracted parasitics
-in the ``func`` mode, and give each pair's worst slack over its seven stages with the stage.
-Every stage of every pair meets setup at slow and hold at slow and fast. The least setup slack
-is +0.834 ns (stage 1-2, group 1 to bank 2) and the least hold slack +0.086 ns at fast (stage
-2-3, group 0 to bank 0).
+``make flat-timing`` in release 1.1, on the sign-off layout of both levels flat on extracted
+parasitics in the ``func`` mode, and give each pair's worst slack over its seven stages with the
+stage. Stage 1-2 starts at the landing FIFO's entries and at its read pointer and count. Every
+stage of every pair meets setup at slow and hold at slow and fast. The least setup slack is
++0.519 ns (stage 1-2, group 3 to bank 3, from the landing FIFO's read pointer) and the least
+hold slack +0.088 ns at fast (stage 2-3, group 0 to bank 7). ``scripts/pool_table.py`` writes
+the table from the two func reports of ``build/flat/`` and the pool test's log.
 
 .. list-table::
    :header-rows: 1
@@ -328,164 +330,165 @@ is +0.834 ns (stage 1-2, group 1 to bank 2) and the least hold slack +0.086 ns a
      - Worst hold, fast (stage)
    * - group 0, bank 0
      - 7 cycles
-     - +1.159 (3-4)
-     - +0.272 (2-3)
-     - +0.086 (2-3)
+     - +0.736 (1-2)
+     - +0.297 (2-3)
+     - +0.102 (2-3)
    * - group 0, bank 1
      - 7 cycles
-     - +1.253 (3-4)
-     - +0.393 (2-3)
-     - +0.148 (2-3)
+     - +0.860 (1-2)
+     - +0.370 (2-3)
+     - +0.132 (2-3)
    * - group 0, bank 2
      - 7 cycles
-     - +1.483 (3-4)
-     - +0.492 (2-3)
-     - +0.125 (2-3)
+     - +1.242 (1-2)
+     - +0.462 (2-3)
+     - +0.135 (2-3)
    * - group 0, bank 3
      - 7 cycles
-     - +1.058 (1-2)
-     - +0.200 (2-3)
-     - +0.105 (2-3)
+     - +0.641 (1-2)
+     - +0.338 (2-3)
+     - +0.137 (2-3)
    * - group 0, bank 4
      - 7 cycles
-     - +1.489 (1-2)
-     - +0.478 (2-3)
-     - +0.116 (2-3)
+     - +0.938 (1-2)
+     - +0.503 (2-3)
+     - +0.124 (2-3)
    * - group 0, bank 5
      - 7 cycles
-     - +1.549 (3-4)
+     - +1.527 (3-4)
      - +0.424 (3-4)
-     - +0.134 (3-4)
+     - +0.135 (3-4)
    * - group 0, bank 6
      - 7 cycles
-     - +1.294 (3-4)
-     - +0.516 (2-3)
-     - +0.169 (2-3)
+     - +1.136 (1-2)
+     - +0.540 (3-4)
+     - +0.187 (3-4)
    * - group 0, bank 7
      - 7 cycles
-     - +1.464 (3-4)
-     - +0.334 (2-3)
-     - +0.099 (2-3)
+     - +0.626 (1-2)
+     - +0.405 (2-3)
+     - +0.088 (2-3)
    * - group 1, bank 0
      - 7 cycles
-     - +1.159 (3-4)
-     - +0.272 (2-3)
-     - +0.086 (2-3)
+     - +1.057 (1-2)
+     - +0.297 (2-3)
+     - +0.102 (2-3)
    * - group 1, bank 1
      - 7 cycles
-     - +1.253 (3-4)
-     - +0.393 (2-3)
-     - +0.148 (2-3)
+     - +1.232 (3-4)
+     - +0.370 (2-3)
+     - +0.132 (2-3)
    * - group 1, bank 2
      - 7 cycles
-     - +0.834 (1-2)
-     - +0.492 (2-3)
-     - +0.125 (2-3)
+     - +0.965 (1-2)
+     - +0.462 (2-3)
+     - +0.135 (2-3)
    * - group 1, bank 3
      - 7 cycles
-     - +1.095 (1-2)
-     - +0.200 (2-3)
-     - +0.105 (2-3)
+     - +0.914 (1-2)
+     - +0.338 (2-3)
+     - +0.137 (2-3)
    * - group 1, bank 4
      - 7 cycles
-     - +1.496 (3-4)
-     - +0.478 (2-3)
-     - +0.116 (2-3)
+     - +1.059 (1-2)
+     - +0.503 (2-3)
+     - +0.124 (2-3)
    * - group 1, bank 5
      - 7 cycles
-     - +1.549 (3-4)
+     - +1.407 (1-2)
      - +0.424 (3-4)
-     - +0.134 (3-4)
+     - +0.135 (3-4)
    * - group 1, bank 6
      - 7 cycles
-     - +1.271 (1-2)
-     - +0.516 (2-3)
-     - +0.151 (5-6)
+     - +1.102 (1-2)
+     - +0.540 (3-4)
+     - +0.146 (5-6)
    * - group 1, bank 7
      - 7 cycles
-     - +1.464 (3-4)
-     - +0.334 (2-3)
-     - +0.099 (2-3)
+     - +0.909 (1-2)
+     - +0.405 (2-3)
+     - +0.088 (2-3)
    * - group 2, bank 0
      - 7 cycles
-     - +1.159 (3-4)
-     - +0.272 (2-3)
-     - +0.086 (2-3)
+     - +1.158 (3-4)
+     - +0.297 (2-3)
+     - +0.102 (2-3)
    * - group 2, bank 1
      - 7 cycles
-     - +1.253 (3-4)
-     - +0.393 (2-3)
-     - +0.148 (2-3)
+     - +1.232 (3-4)
+     - +0.370 (2-3)
+     - +0.132 (2-3)
    * - group 2, bank 2
      - 7 cycles
-     - +1.483 (3-4)
-     - +0.492 (2-3)
-     - +0.125 (2-3)
+     - +0.943 (1-2)
+     - +0.462 (2-3)
+     - +0.135 (2-3)
    * - group 2, bank 3
      - 7 cycles
-     - +1.058 (1-2)
-     - +0.200 (2-3)
-     - +0.105 (2-3)
+     - +1.386 (3-4)
+     - +0.338 (2-3)
+     - +0.137 (2-3)
    * - group 2, bank 4
      - 7 cycles
-     - +1.356 (1-2)
-     - +0.478 (2-3)
-     - +0.116 (2-3)
+     - +0.945 (1-2)
+     - +0.503 (2-3)
+     - +0.124 (2-3)
    * - group 2, bank 5
      - 7 cycles
-     - +1.549 (3-4)
+     - +1.527 (3-4)
      - +0.424 (3-4)
-     - +0.134 (3-4)
+     - +0.135 (3-4)
    * - group 2, bank 6
      - 7 cycles
-     - +1.294 (3-4)
-     - +0.516 (2-3)
-     - +0.169 (2-3)
+     - +0.782 (1-2)
+     - +0.540 (3-4)
+     - +0.183 (4-5)
    * - group 2, bank 7
      - 7 cycles
-     - +1.464 (3-4)
-     - +0.334 (2-3)
-     - +0.099 (2-3)
+     - +1.237 (1-2)
+     - +0.405 (2-3)
+     - +0.088 (2-3)
    * - group 3, bank 0
      - 7 cycles
-     - +1.159 (3-4)
-     - +0.272 (2-3)
-     - +0.086 (2-3)
+     - +0.974 (1-2)
+     - +0.297 (2-3)
+     - +0.102 (2-3)
    * - group 3, bank 1
      - 7 cycles
-     - +1.163 (1-2)
-     - +0.393 (2-3)
-     - +0.148 (2-3)
+     - +1.107 (1-2)
+     - +0.370 (2-3)
+     - +0.132 (2-3)
    * - group 3, bank 2
      - 7 cycles
-     - +1.483 (3-4)
-     - +0.492 (2-3)
-     - +0.125 (2-3)
+     - +1.448 (3-4)
+     - +0.462 (2-3)
+     - +0.135 (2-3)
    * - group 3, bank 3
      - 7 cycles
-     - +0.924 (1-2)
-     - +0.200 (2-3)
-     - +0.105 (2-3)
+     - +0.519 (1-2)
+     - +0.338 (2-3)
+     - +0.137 (2-3)
    * - group 3, bank 4
      - 7 cycles
-     - +1.339 (1-2)
-     - +0.478 (2-3)
-     - +0.116 (2-3)
+     - +0.946 (1-2)
+     - +0.503 (2-3)
+     - +0.124 (2-3)
    * - group 3, bank 5
      - 7 cycles
-     - +1.549 (3-4)
+     - +1.527 (3-4)
      - +0.424 (3-4)
-     - +0.134 (3-4)
+     - +0.135 (3-4)
    * - group 3, bank 6
      - 7 cycles
-     - +1.294 (3-4)
-     - +0.516 (2-3)
-     - +0.169 (2-3)
+     - +1.241 (3-4)
+     - +0.540 (3-4)
+     - +0.187 (3-4)
    * - group 3, bank 7
      - 7 cycles
-     - +1.464 (3-4)
-     - +0.334 (2-3)
-     - +0.099 (2-3)
+     - +1.233 (1-2)
+     - +0.405 (2-3)
+     - +0.088 (2-3)
+
 
 
 Power
@@ -500,11 +503,11 @@ the two run side by side for more than 50 um (the kit's TM2.bR rule).
 
 The static IR drop limit of 3% per rail is shared between the block's two levels: 2% (24 mV)
 at the top, counted from the strap ends, and 1% (12 mV) in a partition, counted from its
-TopMetal1 supply pins. The chip's drop up to the strap ends comes on top of that. Sign-off of
-route h measured 0.77% (VDD) and 0.42% (VSS) at the top and 0.11% in a partition (run i). The
-power is 176.7 mW at the typical corner in the top bench's workload, all twelve channels at the
-highest rate (sign-off of route h, each partition counted with the 35.8 mW of its own bench's
-workload).
+TopMetal1 supply pins. The chip's drop up to the strap ends comes on top of that. The sign-off
+of release 1.1 measured 0.76% (VDD) and 0.42% (VSS) at the top and 0.11% in a partition. The
+power is 176.6 mW at the typical corner in the top bench's workload, all twelve channels at the
+highest rate (sign-off of release 1.1, each partition counted with the 35.8 mW of its own
+bench's workload).
 
 Hand-off
 --------

@@ -532,7 +532,30 @@ DRC count is that of the kit's KLayout decks.
      - 9,369 routing, 2 drc
      - 480,593 (top's own cells)
      - 52.67%
+   * - `release_1_1`_
+     - chan_group
+     - 2011935 (sign-off steps ab27d51)
+     - release sign-off, from a clean checkout
+     - 0.244
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 740,090
+     - 57.74%
+   * - `release_1_1`_
+     - snowbell
+     - 2011935 (sign-off steps ab27d51)
+     - release sign-off, from a clean checkout
+     - 0.519
+     - 0.000
+     - 0.036
+     - 0
+     - 0
+     - 480,275 (top's own cells)
+     - 52.67%
 
+.. _release_1_1: release_1_1.rst
 .. _release_1_0: release_1_0.rst
 .. _snowbell_closure: snowbell_closure.rst
 .. _partition_bench: partition_bench.rst

@@ -172,3 +172,5 @@ What stays open
 The top's routing, drc and electrical rows and its record row stand in ``signoff/pending``
 with these figures. The next build of the top runs the changed ECO stage. Its route again takes
 about 1 h 30 min on twelve threads.
+
+`Release 1.1 <release_1_1.rst>`_ rebuilt both levels with the changed stage and signed off both.
