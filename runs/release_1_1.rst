@@ -135,6 +135,61 @@ All pass on the release build:
   budgets are met in all four copies. The table of all 32 pairs is in the integration notes,
   section Seven-cycle round trip.
 
+Excerpt of flat timing's reports (``build/flat/``, release 1.1)
+---------------------------------------------------------------
+
+::
+
+    Whole design, func, slow
+      worst setup    0.262 ns  u_group1/u_interleaver.visit_slot[0]$_DFF_P_/Q -> u_group1/u_ingress.g_slot[3].current_word[7]$_DFFE_PP_/D
+      worst hold     0.261 ns  u_pool.g_bank[2].bank_read_group[1]$_DFF_PN0_/Q -> u_pool.g_bank[2].bank_req_addr[0]$_DFF_P_/SCD
+    flat timing: PASS
+
+    Whole design, func, fast
+      worst setup    2.849 ns  u_group0/in_data_q[19]$_DFF_P_/Q -> g_scan[5].g_link[1].scan_lockup_link.u_cell/D
+      worst hold     0.068 ns  u_registers.answer_data[19]$_DFF_PN0_/Q -> u_registers.answer_data[27]$_DFF_PN0_/SCD
+    flat timing: PASS
+
+    Whole design, shift, slow
+      worst setup    6.662 ns  u_registers.core_rdata[2]$_SDFFCE_PN0P_/Q -> u_apb.prdata[2]$_DFFE_PN0P_/D
+      worst hold     0.261 ns  u_pool.g_bank[2].bank_read_group[1]$_DFF_PN0_/Q -> u_pool.g_bank[2].bank_req_addr[0]$_DFF_P_/SCD
+    flat timing: PASS
+
+    Whole design, shift, fast
+      worst setup    7.493 ns  u_registers.core_rdata[29]$_SDFFCE_PN0P_/Q -> u_apb.prdata[29]$_DFFE_PN0P_/D
+      worst hold     0.068 ns  u_registers.answer_data[19]$_DFF_PN0_/Q -> u_registers.answer_data[27]$_DFF_PN0_/SCD
+    flat timing: PASS
+
+    Partition port budgets, worst slack inside the partition (ns), func, slow
+      inputs arrive 4.500 ns and outputs leave 4.500 ns from the mean clock arrival, setup uncertainty 0.250 ns
+      mean clock arrival: u_group0 2.950, u_group1 3.208, u_group2 3.107, u_group3 3.201
+      port             side    u_group0  u_group1  u_group2  u_group3
+      in_valid         input      2.638     2.618     2.654     2.612
+      in_sop           input      2.982     3.118     2.913     3.082
+      in_slot          input      2.463     2.718     2.610     2.685
+      in_data          input      2.227     2.299     2.058     2.221
+      mem_req_credit   input      2.602     2.586     2.549     2.509
+      mem_rsp_valid    input      2.440     2.448     2.414     2.351
+      mem_rsp_rdata    input      2.515     2.482     2.437     2.452
+      cfg_valid        input      2.511     2.537     2.501     2.502
+      cfg_write        input      2.537     2.465     2.368     2.360
+      cfg_addr         input      2.345     2.305     2.401     2.392
+      cfg_wdata        input      2.226     2.213     2.232     2.238
+      frame_sync       input      2.794     2.799     2.898     2.825
+      rst_n            input      0.221     0.255     0.233     0.269
+      in_credit        output     3.153     2.924     3.105     2.643
+      out_valid        output     2.592     2.726     2.414     2.805
+      out_slot         output     2.927     2.808     2.721     2.654
+      out_i            output     3.074     3.058     2.973     2.455
+      out_q            output     2.992     2.931     2.898     2.601
+      mem_req_valid    output     2.752     2.734     2.661     2.687
+      mem_req_write    output     2.659     2.861     2.676     2.711
+      mem_req_addr     output     2.880     2.904     2.883     2.911
+      mem_req_mask     output     2.751     2.732     2.579     2.595
+      mem_req_wdata    output     2.756     2.733     2.728     2.744
+      cfg_rvalid       output     3.180     2.990     3.153     3.164
+      cfg_rdata        output     2.710     2.658     2.767     2.840
+
 What stays open
 ---------------
 

@@ -241,7 +241,12 @@ proc gated_registers {gate} {
   set queue [get_pins -of_objects $gate -filter "direction == output"]
   while {[llength $queue]} {
     set queue [lassign $queue pin]
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    # An output with no net ends the trace there
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if {[dict exists $registers [get_full_name $cell]]} {
         lappend found $cell
