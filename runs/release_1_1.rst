@@ -196,3 +196,13 @@ What stays open
 Nothing that sign-off or the own checks judge. The ECO stage still routes every wire of the top
 again when it repairs anything, which took 71 minutes on twelve threads here; routing only the
 touched nets stops the router on this top (release 1.0's record).
+
+After the release
+-----------------
+
+Every func run of flat timing printed one ``Warning 101: flat_timing.tcl line 1, object 'NULL'
+not found`` (release 1.0's as well). Its source was the trace from a clock gate to the registers
+it clocks, which asked sta for the loads of an output pin with no net. The script now stops the
+trace at such a pin (commit 5baadc1). Its func run at slow, again on release 1.1's sign-off
+output, printed no warning and a report equal line for line to the release's; the other three
+runs were not repeated.
