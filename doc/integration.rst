@@ -512,13 +512,15 @@ bench's workload).
 Hand-off
 --------
 
-``make handoff`` copies the views of both levels from their final databases into
-``build/handoff/chan_group/`` and ``build/handoff/snowbell/``, and stops if one is missing.
-``make signoff`` builds them from a clean checkout on the way to sign-off.
+``make handoff`` writes the package that the chip receives, ``build/handoff/``, with one folder
+for each level. ``make signoff`` builds it from a clean checkout as its last step, after both
+levels' sign-off runs, flat timing and the clock reports. The package stops on a missing or
+empty item and on a pin order that differs from the frozen one, and ``MANIFEST.txt`` gives the
+size and SHA-256 of every file, the commit it was built from and each level's sign-off verdict.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 44
+   :widths: 18 38 44
 
    * - Item
      - File, for LEVEL ``chan_group`` or ``snowbell``
@@ -528,22 +530,87 @@ Hand-off
      - The final layout with metal and active fill. The top's holds the partitions and banks.
    * - LEF
      - ``LEVEL.lef``
-     - Abstract with pins and obstructions
+     - Abstract with pins and obstructions. The partition's pins carry antenna figures.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - Timing views at the slow, typical and fast corners
+     - Timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - Netlist
      - ``LEVEL.v``
-     - Verilog netlist of the final layout
+     - The final layout's netlist, diodes included, with the names that the SPEF files use
    * - SPEF
-     - ``LEVEL.spef``
-     - Parasitics extracted from the final layout
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The parasitics that sign-off timed at each corner
    * - SDC
-     - ``LEVEL.sdc``
-     - The flow's constraints as written with the final layout (functional clocks, ``scan_en``
-       and ``test_mode`` left free), with the port budgets above
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Each mode's constraints, written on the final layout and self-contained
+   * - Pin order
+     - ``LEVEL_pins.csv``
+     - Edge, position, pin, layer and centre of every signal pin, read from the final database
+   * - Clock reports
+     - ``clock/LEVEL_MODE_CORNER.txt``
+     - Insertion delay, skew at the level's registers and across the boundary, and the bank
+       clock slew, in both modes at every corner
+   * - Flat timing
+     - ``snowbell/flat/MODE_CORNER.log``
+     - Both levels timed flat in ``func`` and ``shift`` at slow and fast, with the pool stages of
+       the 32 partition-bank pairs and the partition port paths of the four copies
+   * - Antenna figures
+     - ``chan_group/chan_group_antenna.txt``
+     - The gate and diffusion area of every partition pin, as in its LEF
+   * - Sign-off record
+     - ``LEVEL/signoff_report.json``, ``signoff_record.csv``
+     - Each level's sign-off run and the figures that it recorded
 
-The mode constraints (``func.sdc`` and ``shift.sdc`` of each level) are in ``constraints/`` of
-the block's repository. ``make handoff`` writes no reports. The pin order is the one on this
-page, as ``flow/snowbell/pins.tcl`` places it, and flat timing across both levels comes from
-``make flat-timing``, which writes its reports to ``build/flat/``.
+Each SPEF goes with the Liberty of the same corner, the partition's and the kit's. The kit has
+one set of extraction rules, and sign-off scales the extraction to each corner, so the three
+SPEF files differ only in their values. The partition's Liberty views already hold its own
+parasitics, so the chip reads a partition's SPEF only when it times the partition flat, under
+the instance's path as ``make flat-timing`` does.
+
+The SDC files source nothing. Every port budget is a number against a reference pin, the
+register whose clock arrival is nearest the mean at the level's registers, so the budget moves
+with the clock tree at every corner. The chip reads them with the clock propagated. The package
+writes each file from the mode's constraints on the final database and then reads it alone in a
+new session, where it must give the same worst setup and hold slack and leave no port without a
+budget. For the partition, the chip holds the top's side of each path to the budgets in
+*Partition budgets* above, and the partition's Liberty views carry the partition's side.
+
+The pin order is checked against the order on this page: the north edge west to east and the
+west edge north to south at the top, and the partition's pool edge north to south (ingress,
+egress, pool requests, clock, reset and frame, pool returns, configuration, test). The
+partition's LEF gives each input the gate area of the cells behind its pin and the diffusion of
+its pin diode, and each output the diffusion of its driver, on Metal3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pins
+     - Count
+     - Gate area (um2)
+     - Diffusion (um2)
+   * - Inputs behind a hold buffer (``in_valid``, ``in_slot``, ``in_data``, ``mem_req_credit``,
+       ``mem_rsp_valid``, ``mem_rsp_rdata``, configuration, ``scan_in``)
+     - 117
+     - 0.1092
+     - 2.0154
+   * - ``in_sop``, ``frame_sync``, ``rst_n``, ``scan_en`` (behind a buffer)
+     - 4
+     - 0.1807
+     - 2.0154
+   * - ``test_mode`` (behind a buffer, with two diodes)
+     - 1
+     - 0.1807
+     - 4.0308
+   * - ``clk`` (two clock buffers)
+     - 1
+     - 2.9016
+     - 2.0154
+   * - Outputs
+     - 122
+     - none
+     - 0.7068 to 0.7086
+
+These are the figures of release 1.1's partition, written by the abstract step
+(``flow/chan_group/abstract.tcl``) on its final database. The ``chan_group_antenna.txt`` of a
+package gives the figures of its own build.
