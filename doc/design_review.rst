@@ -11,8 +11,10 @@ showed, and rows 21 to 25 come from that review. Row 26 was found while the seco
 power grid was built. Rows 5, 6, 10, 11, 16 and 17 name the first floorplan's bank rows,
 channels and central band, which the second floorplan replaces with bank columns, lanes and a
 corridor (row 18). Each finding held for the plan as reviewed and is handled by the
-specification as written (:doc:`specification`, :doc:`interface`). "Planned" marks a cover
-that comes with later work (detailed routing, flat timing, sign-off runs).
+specification as written (:doc:`specification`, :doc:`interface`). The last column names the
+test, bench run, check or run record that covers each finding. Checks on the layout are those
+of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a clean checkout and
+``signoff run --release`` at both levels, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +69,8 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - Serious
      - A gap of 140 um between the bank columns, common buses with a valid per partition,
        merged configuration answers, and a row-by-row count against the tracks.
-     - Top-level global route without overflow (planned)
+     - Global route of the top with no overflow on the second floorplan, in release 1.1. The
+       first floorplan's routes never reached it (rows 16 to 18).
    * - 6
      - The return path contradicts itself. Edge 5 was one register per bank row and edge 6 a
        2:1 between two of four rows.
@@ -98,7 +101,9 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - Minor
      - One root in the central band between rows 2 and 3, fed through the channel between
        groups 0 and 2.
-     - Clock tree report and flat timing (planned)
+     - Sign-off's clocks check and ``make flat-timing`` in release 1.1, and the clock report
+       of the hand-off package (``build/handoff/snowbell/clock/``), which no release has run
+       yet
    * - 11
      - Identical partitions force the bank channels apart. With the pins at one height in
        every copy, channels N and S sit one partition pitch (about 830 um) apart.
@@ -111,7 +116,9 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - Minor
      - Budget 1.0 ns at the slow corner, launch the bank clock 0.5 ns early, cap the bank
        clock slew at 0.19 ns and place hold cells in the bank channels.
-     - Hold at both corners in sign-off and flat timing (planned)
+     - Sign-off's slack check at slow and fast in both modes, and ``make flat-timing`` at
+       both corners, in release 1.1. The bank clock slew is read from the clock report of the
+       hand-off package (:doc:`specification`, section Clocks).
    * - 13
      - Settings reach a slot another channel owns. Writing a disabled channel's settings went
        to the slot in its stale map entry, which another channel may own and be running in.
@@ -176,8 +183,8 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - Minor
      - The links between partitions and their lockup latches are in the top's RTL, and only
        the top segment, last in each chain, is stitched by the flow (row 25).
-     - Scan links in the RTL, the top's equivalence and RTL checks at sign-off (planned), the
-       scan shift simulation (planned)
+     - Scan links in the RTL, the top's equiv and rtl checks (every partition pin compared)
+       and ``make scan-shift`` on both final netlists, in release 1.1
    * - 20
      - Six partition mutants cannot be reached through the top, so the partition's mutant draw
        fails on the top bench alone.
@@ -214,7 +221,7 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - TopMetal1 straps of the top's grid run north to south over each bank column, with via
        stacks through Metal5 to the pins, and meet TopMetal2 above. Nothing crosses a column
        north to south, so they take no signal track.
-     - Sign-off's grid and IR checks (planned)
+     - Sign-off's grid, macros and ir checks in release 1.1 (worst drop 0.76% at the top)
    * - 24
      - Merging the south read data before it crosses loses a word. Group 2 reading bank 4 and
        group 3 reading bank 0 in one cycle both need their return across the column in that
@@ -231,8 +238,8 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - The RTL drives ``scan_out[k]`` from the latch after group 3, which is kept through
        synthesis, and ``[[inserted]]`` lists ``scan_out`` as rewired. The flow stitches the top
        segment between that latch and ``scan_out[k]`` and stops if the latch is not there.
-     - Scan links in the RTL, ``flow/snowbell/scan.tcl`` (placement b), the top's equivalence
-       check (planned)
+     - Scan links in the RTL, ``flow/snowbell/scan.tcl`` (placement b), the top's equiv check
+       in release 1.1
    * - 26
      - The plan's TopMetal1 straps over the 39 um strip at a bank's pin edge miss ``VDDARRAY!``.
        Only ``VDD!`` and ``VSS!`` lie in that strip, and the ``VDDARRAY!`` pins over the rest of
@@ -240,4 +247,4 @@ that comes with later work (detailed routing, flat timing, sign-off runs).
      - Serious
      - The TopMetal1 straps run over the whole width of each bank column, 4 um wide, VDD and
        VSS alternating every 20 um, with a via stack wherever a strap crosses a pin of its net.
-     - Sign-off's grid and IR checks (planned)
+     - Sign-off's grid, macros and ir checks in release 1.1 (worst drop 0.76% at the top)

@@ -1123,13 +1123,24 @@ The port budgets are set against the mean clock arrival at each level's own regi
 partition's timing views are written with its clock propagated, so every arc carries its
 insertion delay, and the top's timing and repair see the partitions through them. On the
 global route of placement b the top met setup by +0.005 ns at the slow corner and hold by
-+0.100 ns at the slow corner and +0.025 ns at the fast one. The skew across the boundary is
-measured by flat timing across both levels (planned).
++0.100 ns at the slow corner and +0.025 ns at the fast one. The clock report of the
+hand-off package (``build/handoff/snowbell/clock/``, written by ``scripts/clock_report.sh``)
+gives the skew across the boundary, between the top's port registers and the registers of each
+partition, as
+[[FIGURE: cross-boundary clock skew at slow, top port registers against each partition's registers]].
+Flat timing (``make flat-timing``) times every path across the boundary with both trees
+propagated. In release 1.1 (``runs/release_1_1.rst``) it met the partition port budgets in all
+four copies, with the partitions' mean clock arrivals at the slow corner between 2.950 ns
+(group 0) and 3.208 ns (group 1).
 
 The bank clock slew must stay at 0.19 ns or less at the slow corner, so that the SRAM's hold
 requirement stays on the table row used above. Moving a bank pin up the tree puts it on a buffer
 that also drives other branches (banks 0 and 1 share one on placement b), so the slew at the
-bank pins is checked on the routed layout (planned).
+bank pins is read on the final layout from the clock report of the hand-off package
+(``build/handoff/snowbell/clock/``). The worst is
+[[FIGURE: worst bank clock pin slew at slow, with its bank]].
+Sign-off's clocks check reads the clock-pin slew only at the typical corner, where it holds
+every clock pin to 150 ps, and release 1.1 met it there.
 
 ``pclk`` reaches only ``apb_bridge``. The crossings between ``clk`` and ``pclk`` are the
 four-phase handshake of the APB bridge, whose address and data sit in hold registers that are
@@ -1253,11 +1264,24 @@ Verification of these figures
    * - Cut-line counts
      - ``make cut-report``, and the global route without overflow (placement b)
    * - Slack of every pool stage
-     - ``make pool-report`` at placement, flat timing across both levels (planned)
+     - ``make pool-report`` at placement. ``make flat-timing`` in release 1.1
+       (``runs/release_1_1.rst``), in which every stage of all 32 pairs met setup and hold at
+       slow and fast (least setup +0.519 ns at slow, least hold +0.088 ns at fast, table in
+       :doc:`integration`, section Seven-cycle round trip)
    * - Read hop, SRAM hold, port budgets in all four copies
-     - Flat timing across both levels (planned)
-   * - Bank clock slew, IR drop, TM2.bR spacing, grid connection of every bank supply pin
-     - Sign-off and the project's own layout scripts (planned)
+     - ``make flat-timing`` in release 1.1. Stages 2-3 (SRAM inputs) and 3-4 (read hop) met at
+       both corners for all 32 pairs, and every partition port met its budget in all four
+       copies.
+   * - Bank clock slew
+     - Clock report of the hand-off package (``build/handoff/snowbell/clock/``), see Clocks
+   * - IR drop
+     - Sign-off's ir check in release 1.1: worst 0.76% at the top (share 2%) and 0.11% in the
+       partition (share 1%)
+   * - TM2.bR spacing
+     - ``make tm2-spacing`` in release 1.1: no violation on the top's final GDS, closest wide
+       lines 14.0 um apart
+   * - Grid connection of every bank supply pin
+     - Sign-off's grid and macros checks in release 1.1
 
 Risks
 -----
