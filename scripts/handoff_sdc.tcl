@@ -91,10 +91,14 @@ foreach pattern {{^\s*source\s} {at_mean_arrival} {mean_clock_arrival} {clock_tr
 }
 read_sdc $::env(OUTPUT)
 
-# Every port but a clock's has a budget
+# Every port but a clock's has a budget: an input or output delay, or a maximum delay from or
+# to it (the asynchronous resets in func)
 set budgeted {}
-foreach line [split $text "\n"] {
-  if {[regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]$} $line -> side names]} {
+foreach command [split [string map [list "\\\n" " "] $text] "\n"] {
+  if {![regexp {^set_(input_delay|output_delay|max_delay) } $command]} {
+    continue
+  }
+  foreach {match names} [regexp -all -inline {\[get_ports \{([^\}]+)\}\]} $command] {
     foreach name $names {
       dict set budgeted $name 1
     }

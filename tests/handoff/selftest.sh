@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# scripts/handoff.sh must stop on a missing input and on an empty one, and scripts/pin_order.py
-# on a partition whose first two pins are swapped
+# scripts/handoff.sh must stop on a missing input and on an empty one, scripts/pin_order.py on a
+# partition whose first two pins are swapped, and scripts/handoff_sdc.tcl on written constraints
+# that lose a port's budget, source a file or change a clock
 set -u
 cd "$(dirname "$0")/../.."
 
 results_root=${1:-build/flow/results/ihp-sg13g2}
+signoff_root=${2:-build/signoff}
 BUILD=${HANDOFF_SELFTEST:-build/handoff_selftest}
 rm -rf "$BUILD"
 mkdir -p "$BUILD"
@@ -52,6 +54,26 @@ openroad -no_init -exit -python tests/handoff/swap_pins.py "$results_root/chan_g
   || { echo "FAIL: the swapped database was not written"; cat "$BUILD/swap.log"; exit 1; }
 expect_failure pin_order "east edge out of order at position 1: in_sop" \
   openroad -no_init -exit -python scripts/pin_order.py chan_group "$BUILD/swapped.odb" "$BUILD/swapped_pins.csv"
+
+# The partition's func constraints, written and then spoilt three ways
+sdc_session() {
+  ACTION=$1 LEVEL=chan_group MODE=func DATABASE=$results_root/chan_group/base/6_final.odb \
+    SPEF=$signoff_root/chan_group/parasitics/slow_1p08V_125C.spef OUTPUT=$2 SLACK_FILE=$BUILD/func.slack \
+    PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2} \
+    openroad -no_init -exit -threads 4 scripts/handoff_sdc.tcl
+}
+sdc_session write "$BUILD/func.sdc" > "$BUILD/sdc_write.log" 2>&1
+if ! grep -q "^handoff sdc: chan_group func written" "$BUILD/sdc_write.log"; then
+  echo "FAIL: the partition's func constraints were not written"
+  tail -n 20 "$BUILD/sdc_write.log"
+  exit 1
+fi
+grep -v 'get_ports {in_valid}\]$' "$BUILD/func.sdc" > "$BUILD/unbudgeted.sdc"
+{ echo "source /opt/signoff/sdc.tcl"; cat "$BUILD/func.sdc"; } > "$BUILD/sourcing.sdc"
+sed 's/^create_clock -name clk -period 8.6950 /create_clock -name clk -period 8.0000 /' "$BUILD/func.sdc" > "$BUILD/clock.sdc"
+expect_failure sdc_budget "no budget for 1 ports: in_valid" sdc_session verify "$BUILD/unbudgeted.sdc"
+expect_failure sdc_source "still holds" sdc_session verify "$BUILD/sourcing.sdc"
+expect_failure sdc_clock "the written SDC gives" sdc_session verify "$BUILD/clock.sdc"
 
 rm -rf "$BUILD/missing" "$BUILD/empty" "$BUILD/swapped.odb"
 echo "handoff selftest: $passed passed, $failed failed"
