@@ -349,7 +349,7 @@ ci-signoff-chan_group:
 # Every level from RTL to GDS, the partition's views from its final database, then the sign-off
 # command at both levels and the project's own checks. It takes hours and runs outside CI.
 SIGNOFF_STEPS := signoff-chan_group signoff-snowbell check-floorplan check-floorplan-selftest-top scan-shift fourstate \
-  tm2-spacing current-density flat-timing
+  tm2-spacing current-density flat-timing clock-report handoff
 
 .PHONY: signoff build-all signoff-checks $(SIGNOFF_STEPS)
 
@@ -364,7 +364,7 @@ build-all:
 	$(MAKE) --no-print-directory snowbell-synth
 	$(MAKE) --no-print-directory snowbell-place snowbell-cts snowbell-grt snowbell-route snowbell-eco
 	$(MAKE) --no-print-directory snowbell-final snowbell-fill
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory snowbell-views
 
 signoff-checks:
 	@passed=0; failed=0; \
@@ -415,12 +415,12 @@ flat-timing:
 scan-shift:
 	sh tests/scan/run.sh chan_group snowbell
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+# Timing views of the top for the hand-off
 HANDOFF := build/handoff
 SNOWBELL_VIEWS := $(SNOWBELL_RESULTS)/snowbell_slow.lib $(SNOWBELL_RESULTS)/snowbell_fast.lib \
   $(SNOWBELL_RESULTS)/snowbell_typ.lib
 
-.PHONY: routed-figures handoff snowbell-views fill chan_group-fill snowbell-fill
+.PHONY: routed-figures handoff clock-report snowbell-views fill chan_group-fill snowbell-fill
 snowbell-views: $(SNOWBELL_VIEWS)
 
 $(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_RESULTS)/6_final.odb flow/snowbell/views.tcl \
@@ -429,17 +429,17 @@ $(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_RESULTS)/6_final.odb flow/snowbel
 	  $(OPENROAD) flow/snowbell/views.tcl > $(SNOWBELL_LOGS)/views_$*.log 2>&1 \
 	  || (tail -n 20 $(SNOWBELL_LOGS)/views_$*.log; exit 1)
 
+# Clock reports of both levels at every corner and mode, from their sign-off runs' netlists and
+# parasitics
+clock-report:
+	bash tests/clock/selftest.sh
+	bash scripts/clock_report.sh
+
+# The package that chip integration receives, from the final databases, the sign-off runs, flat
+# timing and the clock reports; it stops on a missing or empty item and on a pin out of order
 handoff: snowbell-views
-	for level in chan_group snowbell; do \
-	  results=$(FLOW_BUILD)/results/ihp-sg13g2/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in 6_final_filled.gds $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib \
-	      6_final.v 6_final.spef 6_final.sdc; do \
-	    test -s $$results/$$file || { echo "handoff: $$results/$$file is missing"; exit 1; }; \
-	    cp $$results/$$file $(HANDOFF)/$$level/$$(echo $$file | sed -e "s/^6_final_filled\./$$level./" -e "s/^6_final/$$level/"); \
-	  done; \
-	done
-	ls -l $(HANDOFF)/*
+	bash tests/handoff/selftest.sh
+	bash scripts/handoff.sh --out $(HANDOFF)
 
 # Metal and active fill, written beside each level's GDS; sign-off and the hand-off read the
 # filled copies. The partition leaves Metal5 and TopMetal1 open for the top's wires across it, so
