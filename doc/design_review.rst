@@ -102,8 +102,8 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
      - One root in the central band between rows 2 and 3, fed through the channel between
        groups 0 and 2.
      - Sign-off's clocks check and ``make flat-timing`` in release 1.1, and the clock report
-       of the hand-off package (``build/handoff/snowbell/clock/``), which no release has run
-       yet
+       of the hand-off package (``build/handoff/snowbell/clock/``), run on release 1.1's
+       sign-off output (:doc:`specification`, section Clocks)
    * - 11
      - Identical partitions force the bank channels apart. With the pins at one height in
        every copy, channels N and S sit one partition pitch (about 830 um) apart.
