@@ -48,7 +48,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Top global route | no overflow on any layer (22.7% usage) | placements e, g, h, releases 1.0 and 1.1 | met |
 | Top detailed route | 0 violations, 0 antenna violations, no iteration bound (1 h 40 min on twelve threads with its global route) | routes e, g, h, releases 1.0 and 1.1 | met |
 | Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars: setup +0.244 ns (slow), hold +0.079 ns, both modes, DRC, LVS, antenna, IR 0.11%, gatesim 18 of 18, 35.8 mW, figures equal to its recorded row | release 1.1 | met |
-| Top sign-off | `SIGNOFF PASS snowbell: 31 passed` at the release bars: setup +0.519 ns at slow, hold +0.036 ns at fast, both modes; routing, drc (862 rules and density) and antenna 0; lvs, equiv, rtl, gatesim 24 of 24, clocks, slew, load and fanout at every corner, grid, IR 0.76%, levels, power 176.6 mW, goals, lock and record | release 1.1 | met |
+| Top sign-off | `SIGNOFF PASS snowbell: 31 passed` at the release bars: setup +0.519 ns at slow, hold +0.036 ns at fast, both modes; routing, drc (862 rules and density) and antenna 0 (the partition's pins not checked: their LEF had no antenna figures); lvs, equiv, rtl, gatesim 24 of 24, clocks, slew, load and fanout at every corner, grid, IR 0.76%, levels, power 176.6 mW, goals, lock and record | release 1.1 | met |
 | Flat timing across both levels | all four runs pass: worst setup +0.262 ns at slow, worst hold +0.068 ns at fast; every stage of all 32 partition-bank pairs met (least +0.519 ns setup at slow, +0.088 ns hold at fast; stage 1-2 from the landing FIFO's entries, read pointer and count); partition port budgets met in all four copies (table in `doc/integration.rst`) | `make flat-timing` in release 1.1 | met |
 | Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 and 1.1 | met |
 | TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.1 | met |
@@ -129,9 +129,11 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
     make ci         # the test command: model, unit tests, pool test, four-state reset simulation,
                     # bench, coverage and mutants through signoff, the partition through global
                     # placement and the floorplan checks
-    make signoff    # every level from RTL to GDS, hand-off views, the signoff command at both
-                    # levels and the project's own checks (hours; outside CI)
-    make handoff    # GDS, LEF, Liberty (three corners), netlist, SPEF and SDC of both levels
+    make signoff    # every level from RTL to GDS, the signoff command at both levels, the
+                    # project's own checks and the hand-off package (hours; outside CI)
+    make handoff    # the package for chip integration in build/handoff/: GDS, LEF, Liberty and
+                    # SPEF at three corners, netlist, self-contained SDC of both modes, pin order,
+                    # clock and flat timing reports and a manifest, for both levels
 
 `make ci` is what continuous integration runs. Build results go to `build/`. The project's own
 checks, each of which has a selftest that must see it fail on a planted fault:
@@ -144,3 +146,5 @@ checks, each of which has a selftest that must see it fail on a planted fault:
 | `tm2-spacing` | `scripts/check_tm2_spacing.py` | TM2.bR on the top's GDS, straps included |
 | `current-density` | `scripts/check_current_density.py` | grid current against the technology LEF's DC limits |
 | `check-floorplan` | `scripts/check_floorplan.py` | utilization by the specification's definition, outline, pins, channels |
+| `clock-report` | `scripts/clock_report.sh` | insertion delay and skew of both levels at every corner and mode, across the boundary in the flat design, and the bank clock slew (at most 0.19 ns at slow) |
+| `handoff` | `scripts/handoff.sh`, `scripts/handoff_sdc.tcl`, `scripts/pin_order.py` | every package item present and not empty, each SDC giving the same slack when read alone with every port budgeted, pin order as frozen |
