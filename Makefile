@@ -50,7 +50,7 @@ chan_group-views: $(CHAN_GROUP_VIEWS)
 # One corner a session, see flow/chan_group/abstract.tcl. VIEW_SOURCE is the stage that the views
 # are written from: 6_final for hand-off and sign-off, 3_place or 4_cts to start the top early.
 VIEW_SOURCE ?= 6_final
-$(CHAN_GROUP_RESULTS)/chan_group_%.lib: $(CHAN_GROUP_RESULTS)/$(VIEW_SOURCE).odb flow/chan_group/abstract.tcl \
+$(CHAN_GROUP_RESULTS)/chan_group_%.lib: $(CHAN_GROUP_RESULTS)/$(VIEW_SOURCE).odb flow/chan_group/abstract.tcl flow/common/antenna_lef.tcl \
     constraints/chan_group/chan_group.sdc
 	mkdir -p $(CHAN_GROUP_LOGS)
 	VIEW_CORNER=$* VIEW_SOURCE=$(VIEW_SOURCE) RESULTS_DIR=$(CHAN_GROUP_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -423,7 +423,7 @@ SNOWBELL_VIEWS := $(SNOWBELL_RESULTS)/snowbell_slow.lib $(SNOWBELL_RESULTS)/snow
 .PHONY: routed-figures handoff clock-report snowbell-views fill chan_group-fill snowbell-fill
 snowbell-views: $(SNOWBELL_VIEWS)
 
-$(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_RESULTS)/6_final.odb flow/snowbell/views.tcl \
+$(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_RESULTS)/6_final.odb flow/snowbell/views.tcl flow/common/antenna_lef.tcl \
     constraints/snowbell/snowbell.sdc
 	VIEW_CORNER=$* RESULTS_DIR=$(SNOWBELL_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
 	  $(OPENROAD) flow/snowbell/views.tcl > $(SNOWBELL_LOGS)/views_$*.log 2>&1 \

@@ -530,7 +530,7 @@ size and SHA-256 of every file, the commit it was built from and each level's si
      - The final layout with metal and active fill. The top's holds the partitions and banks.
    * - LEF
      - ``LEVEL.lef``
-     - Abstract with pins and obstructions. The partition's pins carry antenna figures.
+     - Abstract with pins and obstructions, with antenna figures on every signal pin
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
@@ -555,8 +555,8 @@ size and SHA-256 of every file, the commit it was built from and each level's si
      - Both levels timed flat in ``func`` and ``shift`` at slow and fast, with the pool stages of
        the 32 partition-bank pairs and the partition port paths of the four copies
    * - Antenna figures
-     - ``chan_group/chan_group_antenna.txt``
-     - The gate and diffusion area of every partition pin, as in its LEF
+     - ``LEVEL_antenna.txt``
+     - The gate and diffusion area of every signal pin, as in the LEF
    * - Sign-off record
      - ``LEVEL/signoff_report.json``, ``signoff_record.csv``
      - Each level's sign-off run and the figures that it recorded
@@ -612,5 +612,8 @@ its pin diode, and each output the diffusion of its driver, on Metal3:
      - 0.7068 to 0.7086
 
 These are the figures of release 1.1's partition, written by the abstract step
-(``flow/chan_group/abstract.tcl``) on its final database. The ``chan_group_antenna.txt`` of a
+(``flow/chan_group/abstract.tcl``) on its final database. The top's LEF carries the same kind of
+figures for its own pins, from ``flow/snowbell/views.tcl``: the gate area of its input buffers
+and the diffusion of any repair diode on an input, and the diffusion of the output drivers. The
+three unread APB inputs (``paddr[1:0]``, ``penable``) have none. The ``LEVEL_antenna.txt`` of a
 package gives the figures of its own build.

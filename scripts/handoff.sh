@@ -64,11 +64,11 @@ for level in $levels; do
       items+=("$clock/${level}_${mode}_$corner.txt $level/clock/${level}_${mode}_$corner.txt")
     done
   done
+  items+=("$results/${level}_antenna.txt $level/${level}_antenna.txt")
   # Sign-off's export of the final database, whose names the SPEF files use
   items+=("$signoff/layout/final.v $level/$level.v")
   items+=("$signoff/report.json $level/signoff_report.json")
 done
-items+=("$results_root/chan_group/base/chan_group_antenna.txt chan_group/chan_group_antenna.txt")
 for mode in $modes; do
   for corner in slow fast; do
     items+=("$flat/${mode}_$corner.log snowbell/flat/${mode}_$corner.log")
@@ -166,7 +166,8 @@ Snowbell-QAM hand-off package
 
 Each level (chan_group, the channel-group partition, and snowbell, the top) has:
   LEVEL.gds                 final layout with metal and active fill
-  LEVEL.lef                 abstract; chan_group's pins carry antenna gate and diffusion areas
+  LEVEL.lef                 abstract, whose signal pins carry antenna gate and diffusion areas
+  LEVEL_antenna.txt         the same antenna figures as a table
   LEVEL.v                   netlist of the final layout, with the names that the SPEF files use
   LEVEL_CORNER.lib          timing views at slow (1.08 V, 125 C), typ (1.20 V, 25 C), fast (1.32 V, -40 C)
   LEVEL_CORNER.spef         parasitics that sign-off timed at the same corner
@@ -175,8 +176,7 @@ Each level (chan_group, the channel-group partition, and snowbell, the top) has:
   LEVEL_pins.csv            pin order read from the final database (edge, position, pin, layer, centre)
   clock/                    clock reports at every corner and mode
   signoff_report.json       the level's sign-off run
-chan_group also has chan_group_antenna.txt (the antenna figures of its LEF), and snowbell has
-flat/ (flat timing of both levels in func and shift at slow and fast).
+snowbell also has flat/, the flat timing of both levels in func and shift at slow and fast.
 
 Pair LEVEL_slow.spef with LEVEL_slow.lib and the kit's slow Liberty, and so on for typ and fast.
 The SDC files are self-contained. Port budgets are set against a reference pin, the register

@@ -26,5 +26,16 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 write_timing_model -library_name snowbell_$corner -cell_name snowbell $results/snowbell_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/snowbell.lef
+  write_abstract_lef -bloat_occupied_layers $results/snowbell_bare.lef
+  set input [open $results/snowbell_bare.lef]
+  set text [read $input]
+  close $input
+
+  # Antenna figures of the pins
+  source flow/common/antenna_lef.tcl
+  set text [add_antenna_figures [ord::get_db_block] $text $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $results/snowbell_antenna.txt snowbell]
+  set output [open $results/snowbell.lef w]
+  puts -nonewline $output $text
+  close $output
 }
