@@ -420,6 +420,11 @@ the whole 416 um pin edge of the bank (``A_DOUT[0]`` at 10.6 um, ``A_DOUT[31]`` 
 so the output registers are spread along it too. At the fast corner the clock-to-output is
 2.40 ns and the hop has no setup concern.
 
+The built tree does not reach the planned 0.5 ns. On release 1.1's layout the bank clock pins
+arrive between 0.20 ns before and 0.15 ns after their own output registers at the slow corner
+(banks 0 and 1 late, see Clocks), and the hop still kept at least +1.158 ns of setup slack in
+flat timing (group 0 and bank 0), because the output registers sit close to the pins.
+
 SRAM inputs
 ~~~~~~~~~~~
 
