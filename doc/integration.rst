@@ -611,9 +611,9 @@ its pin diode, and each output the diffusion of its driver, on Metal3:
      - none
      - 0.7068 to 0.7086
 
-These are the figures of release 1.1's partition, written by the abstract step
-(``flow/chan_group/abstract.tcl``) on its final database. The top's LEF carries the same kind of
-figures for its own pins, from ``flow/snowbell/views.tcl``: the gate area of its input buffers
-and the diffusion of any repair diode on an input, and the diffusion of the output drivers. The
-three unread APB inputs (``paddr[1:0]``, ``penable``) have none. The ``LEVEL_antenna.txt`` of a
-package gives the figures of its own build.
+These are the figures of the partition of releases 1.1 and 1.2, whose final databases are the
+same, written by the abstract step (``flow/chan_group/abstract.tcl``). The top's LEF carries
+the same kind of figures for its own pins, from ``flow/snowbell/views.tcl``: the gate area of
+its input buffers and the diffusion of any repair diode on an input, and the diffusion of the
+output drivers. The three unread APB inputs (``paddr[1:0]``, ``penable``) have none. The
+``LEVEL_antenna.txt`` of a package gives the figures of its own build.

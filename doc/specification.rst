@@ -1133,7 +1133,7 @@ hand-off package (``build/handoff/snowbell/clock/``, written by ``scripts/clock_
 gives the skew across the boundary in the flat design, as the offset of each partition copy's
 mean register latency from the mean at the top's registers:
 
-.. list-table:: Clock latency in the flat design, release 1.1's layout, func (ns)
+.. list-table:: Clock latency in the flat design, release 1.2's layout, func (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1142,26 +1142,26 @@ mean register latency from the mean at the top's registers:
      - Typical
      - Fast
    * - Top, mean (skew)
-     - 3.012 (0.930)
-     - 1.914 (0.604)
-     - 1.310 (0.387)
+     - 3.021 (0.897)
+     - 1.922 (0.574)
+     - 1.316 (0.364)
    * - Partition copies, offset of the mean
-     - -0.062 to +0.196
-     - -0.013 to +0.129
-     - +0.001 to +0.085
+     - -0.066 to +0.187
+     - -0.014 to +0.125
+     - +0.001 to +0.082
    * - Partition alone, mean (skew)
      - 1.661 (0.336)
      - 1.056 (0.203)
      - 0.716 (0.130)
    * - Bank clock pins, offset
-     - -0.203 to +0.181
-     - -0.136 to +0.139
-     - -0.089 to +0.115
+     - -0.213 to +0.177
+     - -0.145 to +0.138
+     - -0.098 to +0.114
 
 Group 0 is clocked earliest and group 1 latest. The top's own skew lies almost all in the pool,
 between the bank request registers (earliest) and the return registers (latest). The figures
-come from the clock report run on release 1.1's sign-off output, and func and shift give the
-same latencies.
+come from the clock report of release 1.2 (``runs/release_1_2.rst``), and func and shift give
+the same latencies.
 Flat timing (``make flat-timing``) times every path across the boundary with both trees
 propagated. In release 1.1 (``runs/release_1_1.rst``) it met the partition port budgets in all
 four copies, with the partitions' mean clock arrivals at the slow corner between 2.950 ns
@@ -1171,9 +1171,9 @@ The bank clock slew must stay at 0.19 ns or less at the slow corner, so that the
 requirement stays on the table row used above. Moving a bank pin up the tree puts it on a buffer
 that also drives other branches (banks 0 and 1 share one on placement b), so the slew at the
 bank pins is read on the final layout from the clock report of the hand-off package
-(``build/handoff/snowbell/clock/``). The worst is 0.047 ns at the slow corner (bank 7, falling
-edge), 0.030 ns at typical and 0.020 ns at fast, in the clock report on release 1.1's sign-off
-output. The same report shows that moving the pins up does not make every bank early: at the
+(``build/handoff/snowbell/clock/``). The worst is 0.047 ns at the slow corner (bank 7), 0.030 ns
+at typical and 0.020 ns at fast, in the clock report of release 1.2. The clock report run on
+release 1.1's sign-off output shows that moving the pins up does not make every bank early: at the
 slow corner banks 0 and 1 are clocked about 0.15 and 0.03 ns after their own output registers,
 and banks 2 to 7 between 0.07 and 0.20 ns before theirs. The read hop (stage 3-4) met setup for all 32
 pairs in flat timing nonetheless, least by +1.158 ns at the slow corner for group 0 and bank 0,

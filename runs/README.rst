@@ -554,7 +554,30 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 480,275 (top's own cells)
      - 52.67%
+   * - `release_1_2`_
+     - chan_group
+     - d5a5e25
+     - release sign-off, from a clean checkout, one commit start to end
+     - 0.244
+     - 0.000
+     - 0.079
+     - 0
+     - 0
+     - 740,090
+     - 57.74%
+   * - `release_1_2`_
+     - snowbell
+     - d5a5e25
+     - release sign-off, from a clean checkout, one commit start to end, partition pins in the antenna check
+     - 0.553
+     - 0.000
+     - 0.042
+     - 0
+     - 0
+     - 480,645 (top's own cells)
+     - 52.67%
 
+.. _release_1_2: release_1_2.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_0: release_1_0.rst
 .. _snowbell_closure: snowbell_closure.rst

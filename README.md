@@ -9,7 +9,7 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 
 ![snowbell routed](runs/snowbell_routed.png)
 
-The top's final GDS of release 1.1 (`runs/release_1_1.rst`), routing layers only: four
+The top's final GDS of release 1.2 (`runs/release_1_2.rst`), routing layers only: four
 partitions in the corners, the eight banks turned and back to back in the middle of the pool
 column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
 arrive through the plain channel on the left. The placement of the second floorplan with the
@@ -18,20 +18,19 @@ top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's o
 
 ## Status
 
-The design is **signed off** at both levels. Release 1.1 (`runs/release_1_1.rst`) ran
-`make signoff` once from a clean checkout (built from commit 2011935; its sign-off steps read
-commit ab27d51, which changes no build input) and then `signoff run --release` at both levels.
-Its verdicts as printed:
+The design is **signed off** at both levels. Release 1.2 (`runs/release_1_2.rst`) ran
+`make signoff` once from a clean clone of commit d5a5e25, from start to end with no change to
+the checkout, and then `signoff run --release` at both levels. Its verdicts as printed:
 
     SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS snowbell: 31 passed; not applicable: frozen, rebuilt, faults
 
-`make signoff` ended `9 passed, 0 failed`, its own checks included. `signoff/pending` is empty.
-Release 1.0 (`runs/release_1_0.rst`) had failed the top on faults of the routed-database ECO
-stage (a repair on wire-load models, and a database written after an extraction that drops the
-router's patches); release 1.1 is the first build with the changed stage, which sized one cell
-on the extracted wires and routed the top again to 0 violations. The RTL was frozen at commit
-101ebc8 and changed twice since, each for a reason in its commit (`runs/rtl_freeze.rst`).
+`make signoff` ended `11 passed, 0 failed`, its own checks and the hand-off package included.
+`signoff/pending` is empty. Release 1.2 is the first whose partition LEF gives the top's
+router and antenna check the gate and diffusion areas behind every partition pin. Releases 1.0
+and 1.1 are recorded in `runs/release_1_0.rst` and `runs/release_1_1.rst`. The RTL was frozen
+at commit 101ebc8 and changed twice since, each for a reason in its commit
+(`runs/rtl_freeze.rst`).
 Figures name their run; `runs/README.rst` has the table of runs.
 
 | Target | Measured | Run | State |
@@ -45,14 +44,16 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Top outline | 3175.20 x 1984.50 um (6,301,184 um2, goal at most 6,360,000) at 1.600, 52.65% as placed | `scripts/check_floorplan.py` on placement e | met |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, turned banks and pin sides, frozen north pin order, west pins at the channel mouth | checked, and the check fails on a planted bad floorplan | `make check-floorplan`, `make check-floorplan-selftest-top` | met |
-| Top global route | no overflow on any layer (22.7% usage) | placements e, g, h, releases 1.0 and 1.1 | met |
-| Top detailed route | 0 violations, 0 antenna violations, no iteration bound (1 h 40 min on twelve threads with its global route) | routes e, g, h, releases 1.0 and 1.1 | met |
-| Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars: setup +0.244 ns (slow), hold +0.079 ns, both modes, DRC, LVS, antenna, IR 0.11%, gatesim 18 of 18, 35.8 mW, figures equal to its recorded row | release 1.1 | met |
-| Top sign-off | `SIGNOFF PASS snowbell: 31 passed` at the release bars: setup +0.519 ns at slow, hold +0.036 ns at fast, both modes; routing, drc (862 rules and density) and antenna 0 (the partition's pins not checked: their LEF had no antenna figures); lvs, equiv, rtl, gatesim 24 of 24, clocks, slew, load and fanout at every corner, grid, IR 0.76%, levels, power 176.6 mW, goals, lock and record | release 1.1 | met |
-| Flat timing across both levels | all four runs pass: worst setup +0.262 ns at slow, worst hold +0.068 ns at fast; every stage of all 32 partition-bank pairs met (least +0.519 ns setup at slow, +0.088 ns hold at fast; stage 1-2 from the landing FIFO's entries, read pointer and count); partition port budgets met in all four copies (table in `doc/integration.rst`) | `make flat-timing` in release 1.1 | met |
-| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 and 1.1 | met |
-| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.1 | met |
-| Current density | partition: worst 20.8% of the LEF's DC limit; top: worst 49.8% (Metal1) | `make current-density` in release 1.1 | met |
+| Top global route | no overflow on any layer (22.7% usage) | placements e, g, h, releases 1.0 to 1.2 | met |
+| Top detailed route | 0 violations, 0 antenna violations, no iteration bound (1 h 41 min on twelve threads with its antenna rounds) | routes e, g, h, releases 1.0 to 1.2 | met |
+| Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars: setup +0.244 ns (slow), hold +0.079 ns, both modes, DRC, LVS, antenna, IR 0.11%, gatesim 18 of 18, 35.8 mW, figures equal to its recorded row | release 1.2 | met |
+| Top sign-off | `SIGNOFF PASS snowbell: 31 passed` at the release bars: setup +0.553 ns at slow, hold +0.042 ns at fast, both modes; routing, drc (862 rules and density) and antenna 0, the partitions' 980 pins included; lvs, equiv, rtl, gatesim 24 of 24, clocks, slew, load and fanout at every corner, grid, IR 0.75%, levels, power 176.6 mW, goals, lock and record | release 1.2 | met |
+| Flat timing across both levels | all four runs pass: worst setup +0.262 ns at slow, worst hold +0.067 ns at fast; every stage of all 32 partition-bank pairs met (least +0.605 ns setup at slow, +0.095 ns hold at fast; stage 1-2 from the landing FIFO's entries, read pointer and count); partition port budgets met in all four copies | `make flat-timing` in release 1.2 | met |
+| Clock report | bank clock slew at most 0.047 ns at slow (limit 0.19 ns); top `clk` mean 3.021 ns with 0.897 ns skew, partition copies' means -0.066 to +0.187 ns from it (table in the specification, section Clocks) | `make clock-report` in release 1.2 | met |
+| Hand-off package | 47 files for both levels with a manifest; each mode's SDC read alone gives sign-off's slack with every port budgeted; pin order as frozen; antenna figures on every signal pin of both LEFs | `make handoff` in release 1.2 | met |
+| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 to 1.2 | met |
+| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.2 | met |
+| Current density | partition: worst 20.8% of the LEF's DC limit; top: worst 49.6% (Metal1) | `make current-density` in release 1.2 | met |
 | Four-state reset | no control output unknown after reset at either level | `scripts/fourstate.sh` (CI) | met |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
@@ -61,16 +62,11 @@ Figures name their run; `runs/README.rst` has the table of runs.
 - **The routed-database ECO** (`make snowbell-eco`, part of `make signoff`) routes the whole top
   again on its guides when it repairs anything, since routing only the touched nets stops the
   router on this top (DRT-1010), and destroying also every net at a bank, partition or port
-  left the router's first pass with 567,490 violations. In release 1.1 it sized one cell and its
-  full route and antenna rounds took 71 minutes on twelve threads.
-- **Release 1.1's checkout** was fast-forwarded from 2011935 to ab27d51 during the top's
-  detailed route. The commits between change no input of a build stage (the pending list, flat
-  timing's stage 1-2 and records), so its databases are 2011935's flow and its sign-off steps
-  read ab27d51 (`runs/release_1_1.rst`). A `make signoff` of one commit from start to end with
-  the changed stage has not been run.
+  left the router's first pass with 567,490 violations. In release 1.2 it sized one cell and its
+  full route and two antenna rounds took 73 minutes on twelve threads.
 - **Top current density** was judged at a cell pin's width on a strip that carries a rail's
   current, and read 126% on route g. The check now takes such a strip at the rail's width
-  (`runs/snowbell_closure.rst`), and the top's worst is 49.8% in release 1.1.
+  (`runs/snowbell_closure.rst`), and the top's worst is 49.6% in release 1.2.
 - **Partition mutant survivors.** The partition's own bench is its design bench, with the top
   bench as its extra bench, since an extra bench does not count at a release. The survivors (the
   RRC's negative saturation, the pad counter's saturation, the arrival count and the FIFO flush)
@@ -89,16 +85,23 @@ Figures name their run; `runs/README.rst` has the table of runs.
   and the interpolator, not the filter span, set it (`runs/rrc_span.rst`).
 - **The kit's TM2.bR.** The kit's DRC deck measures the rule with shielding on, so two wide
   TopMetal2 lines that face each other pass it; `scripts/check_tm2_spacing.py` measures without.
-- **Clock-pin slew script.** The SDCs set no `set_max_transition -clock_path`, so no own script
-  reads clock-pin slew; sign-off's clocks check holds it to 150 ps at typical.
+- **Clock-pin slew.** The SDCs set no `set_max_transition -clock_path`. The clock report
+  (`make clock-report`) holds only the bank clock pins to the specification's 0.19 ns at slow and
+  prints the worst slew at the registers without judging it; sign-off's clocks check holds every
+  clock pin to 150 ps at typical.
+- **Bank clock against the plan.** The plan launches each bank's clock about 0.5 ns before its
+  output registers. The built tree does not: on release 1.1's layout banks 2 to 7 were clocked
+  0.07 to 0.20 ns before their output registers at slow, and banks 0 and 1 about 0.15 and
+  0.03 ns after them (clock report run on that release's sign-off output). The read hop still
+  meets setup in flat timing (specification, section Clocks).
 - **Metal fill.** Both levels' sign-off and the hand-off read the filled GDS that `make fill`
   writes (`scripts/fill.py`). The partition's leaves Metal5 and TopMetal1 to the top, whose wires
   cross it there; the chip-wide density rules run in the top's sign-off on the top's filled GDS.
 - **Release 1.0** was run once (`runs/release_1_0.rst`): partition signed off, top failed on the
   ECO stage's faults. Lock was not applicable in its release runs, since its clean checkout had
   no locked limits beside it; release 1.1's checkout had, and its lock check passed.
-- **Release runs beside the own checks.** In both releases the release runs were started beside
-  the last own checks of `make signoff`, each with its own output folder, on the same build.
+- **Release runs beside the own checks.** In releases 1.1 and 1.2 the release runs were started
+  beside the later steps of `make signoff`, each with its own output folder, on the same build.
 
 ## Layout of the repository
 
