@@ -153,6 +153,37 @@ All pass on the release build, the last two new in this release:
   with ``--record``. The SDC slacks are at the slow corner, where the top's equal sign-off's
   (+0.553 ns setup, shift +6.659 ns).
 
+Hand-off package (``build/handoff/``)
+-------------------------------------
+
+Head of ``MANIFEST.txt`` and a few of its 47 rows (bytes, SHA-256, file)::
+
+    Snowbell-QAM hand-off package
+    commit d5a5e253625ec631bfa74c6824a5fc6639ad4e47 (with uncommitted changes)
+    written 2026-12-27 20:13 UTC
+    sign-off chan_group: PASS, signoff 1.6d, release run False
+    sign-off snowbell: PASS, signoff 1.6d, release run False
+    run record: signoff_record.csv
+    ...
+    111315258 a576040a0c4f8de780208b060790950f04daa9ca1fafa0b463f9fa4dcbdc8b1b snowbell/snowbell.gds
+    58294 8b872daf9e3f85a6e3609f64e85e5311e7d594a4e37053cf701fb2bc665c195a snowbell/snowbell.lef
+    3546398 66588aac347fa55e976124f605c0b01b80c126ad8c083c49b722fd51e1efb576 snowbell/snowbell.v
+    88002 b23f5f855d7c8192037f39dd518dd57add1de4725e8e0db355c57f351374960c snowbell/snowbell_func.sdc
+    34482590 ad2f9675eb23a0dd88e85b4540b2fcf8244f180acfeb7e617678ccdb45d545c1 snowbell/snowbell_slow.spef
+
+The "release run False" lines name the sign-off runs of ``make signoff`` that the package was
+built beside; the release runs wrote to their own folders. The pin tables begin::
+
+    edge,position,pin,layer,x_um,y_um
+    north,1,ts_data[0],Metal4,1151.040,1984.000
+    north,2,ts_data[1],Metal4,1159.200,1984.000
+    ...
+    west,1,pclk,Metal3,0.500,1003.380
+    west,2,presetn,Metal5,0.500,1003.380
+
+    edge,position,pin,layer,x_um,y_um
+    east,1,in_valid,Metal3,1124.620,522.480
+
 Clock report (``build/clock/``, func; shift gives the same latencies)
 ----------------------------------------------------------------------
 
