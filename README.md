@@ -50,7 +50,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Top sign-off | `SIGNOFF PASS snowbell: 31 passed` at the release bars: setup +0.553 ns at slow, hold +0.042 ns at fast, both modes; routing, drc (862 rules and density) and antenna 0, the partitions' 980 pins included; lvs, equiv, rtl, gatesim 24 of 24, clocks, slew, load and fanout at every corner, grid, IR 0.75%, levels, power 176.6 mW, goals, lock and record | release 1.2 | met |
 | Flat timing across both levels | all four runs pass: worst setup +0.262 ns at slow, worst hold +0.067 ns at fast; every stage of all 32 partition-bank pairs met (least +0.605 ns setup at slow, +0.095 ns hold at fast; stage 1-2 from the landing FIFO's entries, read pointer and count); partition port budgets met in all four copies | `make flat-timing` in release 1.2 | met |
 | Clock report | bank clock slew at most 0.047 ns at slow (limit 0.19 ns); top `clk` mean 3.021 ns with 0.897 ns skew, partition copies' means -0.066 to +0.187 ns from it (table in the specification, section Clocks) | `make clock-report` in release 1.2 | met |
-| Hand-off package | 47 files for both levels with a manifest; each mode's SDC read alone gives sign-off's slack with every port budgeted; pin order as frozen; antenna figures on every signal pin of both LEFs | `make handoff` in release 1.2 | met |
+| Hand-off package | 47 files for both levels with a manifest; each mode's SDC, read alone, gives the same slow-corner slack as the mode's constraints (the top's equal to sign-off's) with every port budgeted; pin order as frozen; antenna figures on every signal pin of both LEFs but the top's three unread APB inputs | `make handoff` in release 1.2 | met |
 | Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 to 1.2 | met |
 | TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.2 | met |
 | Current density | partition: worst 20.8% of the LEF's DC limit; top: worst 49.6% (Metal1) | `make current-density` in release 1.2 | met |
