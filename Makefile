@@ -162,19 +162,28 @@ ECO_HOLD_MARGIN ?= 0.02
 ECO_SETUP_MARGIN ?= 0.0
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
+# The clock tree's last balance on the extracted wires (flow/snowbell/clock_eco_balance.tcl); the
+# delay cell and bank lead are the tree stage's (flow/snowbell/config.mk)
+CLOCK_ECO_BALANCE ?= 1
+CLOCK_ECO_LEAF_WINDOW ?= 0.1
+CLOCK_ECO_SKEW_GOAL ?= 0.25
 snowbell-eco:
 	test -f $(SNOWBELL_RESULTS)/5_route_pre_eco.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_pre_eco.odb
 	ECO_INPUT=$(SNOWBELL_RESULTS)/5_route_pre_eco.odb ECO_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \
 	  ECO_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/snowbell/base/5_route_eco_drc.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  CLOCK_ECO_BALANCE=$(CLOCK_ECO_BALANCE) CLOCK_ECO_LEAF_WINDOW=$(CLOCK_ECO_LEAF_WINDOW) \
+	  CLOCK_ECO_SKEW_GOAL=$(CLOCK_ECO_SKEW_GOAL) \
+	  CLOCK_DELAY_CELL=$$(sed -n 's/^export CLOCK_DELAY_CELL = //p' flow/snowbell/config.mk) \
+	  BANK_CLOCK_LEAD=$$(sed -n 's/^export BANK_CLOCK_LEAD = //p' flow/snowbell/config.mk) \
 	  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
 	  GLOBAL_ROUTE_ADJUSTMENTS="Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
 	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/snowbell/route_eco.tcl \
 	  > $(SNOWBELL_LOGS)/5_4_route_eco.log 2>&1 \
 	  || (tail -n 20 $(SNOWBELL_LOGS)/5_4_route_eco.log; exit 1)
-	grep "^eco" $(SNOWBELL_LOGS)/5_4_route_eco.log
+	grep -E "^(eco|clock_eco_balance)" $(SNOWBELL_LOGS)/5_4_route_eco.log
 
 snowbell-stage-report:
 	for mode in func shift; do \

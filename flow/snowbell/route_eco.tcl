@@ -109,6 +109,19 @@ proc report_worst {label} {
 extracted
 report_worst before
 
+# Cells as they stand, to find what the repair adds, resizes or moves
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The clock tree balanced on the extracted wires (flow/snowbell/clock_eco_balance.tcl)
+set ::clock_eco_changed 0
+if {[info exists ::env(CLOCK_ECO_BALANCE)] && $::env(CLOCK_ECO_BALANCE)} {
+  source flow/snowbell/clock_eco_balance.tcl
+}
+
 # A routed top that meets both margins at both corners and every slew, load and fanout limit is
 # written as it stands
 set worst_setup 1e9
@@ -124,17 +137,10 @@ foreach corner {slow fast} {
 }
 set electrical [tcl::mathop::+ {*}[electrical_misses]]
 if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_MARGIN)
-    && $electrical == 0} {
+    && $electrical == 0 && $::clock_eco_changed == 0} {
   puts "eco: setup and hold met with their margins and no electrical miss, nothing to repair"
   write_db $::env(ECO_OUTPUT)
   exit
-}
-
-# Cells as they stand, to find what the repair adds, resizes or moves
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 # Drivers of nets over a slew or load limit at either corner, on the extracted wires: the driver
@@ -197,7 +203,11 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   foreach name $drivers {
+    # The database keeps the escaped brackets of a bus register's name that the timer drops
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
     if {$inst eq "NULL"} {
       puts "eco: $name is not an instance of the top"
       continue
@@ -208,7 +218,7 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "eco: $name ($master) has no stronger cell"
       continue
     }
-    replace_cell $name $target
+    $inst swapMaster [[ord::get_db] findMaster $target]
     puts "eco: $name $master -> $target"
     incr sized
   }
