@@ -1164,8 +1164,37 @@ the partition's insertion delay is balanced again from scratch. The steps print 
 and bank lead as they go. They are the flow's estimate on placement's wire model, and the clock
 report on the final layout is what judges the targets. Running steps 3 and 4 again on the
 global route's parasitics was tried in run t1, and detailed placement inside the incremental
-route then stopped on a diode of the route stage's antenna repair (DRT-9419), so the balance
-runs once, at the tree stage.
+route then stopped on a diode of the route stage's antenna repair (DRT-9419). A trial global
+route inside the route stage's first hook was then measured on run t1's tree stage: it put the
+top's mean 0.44 ns later than sign-off's extraction of the final layout and the copies 0.30 ns
+early, so it does not foretell the targets and no balance runs there.
+
+The last balance runs in the ECO stage on the routed top (``flow/snowbell/clock_eco_balance.tcl``,
+``CLOCK_ECO_BALANCE=1``), where the wires are extracted as sign-off extracts them. On run t1's
+routed database that extraction gave the clock report's figures to the picosecond (mean 3.819 ns,
+skew 0.366 ns, bank leads 0.198 to 0.568 ns); the partition copies read 0.025 ns earlier there
+than in the flat design, since the partition is its timing view at that stage. At the slow corner
+it:
+
+5. measures the delay of every existing chain cell from the arrivals at its input and output,
+   and takes the mean in front of each kind of driven cell as the step;
+6. takes chain cells out in front of the driver of a leaf whose latest register is more than
+   0.10 ns after the registers' mean (``CLOCK_ECO_LEAF_WINDOW``), then adds cells in front of
+   the driver of a leaf whose earliest register is more than 0.25 ns before the latest register
+   (``CLOCK_ECO_SKEW_GOAL``), as far as the leaf's own latest register stays at or before it.
+   The tree builder's dummy loads on a leaf move with it; a driver that also feeds other clock
+   buffers is left alone;
+7. brings each bank clock pin to 0.5 ns before its own output registers as the leaves now stand,
+   taking chain cells out where the pin is late and adding them where it is early;
+8. brings each partition pin to the registers' mean less the insertion delay, with chain cells
+   and then, for less than half a step left early, the branch buffer one size smaller, timed
+   again on its unchanged wires.
+
+Any change sends the stage on to its full route. The figures after the change are foretold
+from the measured steps, since the new nets have no wires until the route; on run t1's routed
+database they were skew 0.250 ns, copies -0.031 to -0.013 ns, bank leads 0.437 to 0.550 ns,
+with 82 cells in, out or resized (a dry run of the stage, not a routed result). The clock
+report on the final layout judges what the route makes of it.
 
 The partition's insertion delay is the mean latency of its registers counted from the cells
 that its ``clk`` pin drives, read at the slow corner on sign-off's extraction of the partition

@@ -498,3 +498,68 @@ renamed database (the first one had the same name clash, and Verilator refused i
 
 Not run on run t1: the ECO stage, the top's hand-off views and package and the four-state
 reset, which is an RTL simulation and unchanged. Release 1.3 runs them all.
+
+The balance on the routed top
+-----------------------------
+
+Two places for a last balance were measured on run t1's databases before one went into the flow.
+
+A trial global route in the route stage's first hook (``flow/snowbell/eco.tcl``), routed on run
+t1's tree stage with the stage's own layer settings and measured at slow on the global route's
+parasitics, read the top's registers at a mean of 4.255 ns with 0.309 ns of skew and the copies
+0.29 to 0.31 ns before that mean. The final layout's clock report reads a mean of 3.819 ns and
+copies 0.11 to 0.13 ns early. The global route's wire model does not foretell sign-off closely
+enough to balance to a 0.10 ns target on, so nothing is balanced there.
+
+The ECO stage extracts the routed top as sign-off does. Its dry run (``ECO_DRY_RUN=1``) on run
+t1's routed database first read a mean of 3.357 ns, far from the clock report, because that
+database still had the clock nets named like their buffers and the extraction's nets did not
+annotate them. With the 832 nets renamed as in the final database, the same extraction gave the
+clock report's figures exactly:
+
+::
+
+    clock_eco_balance: before: 3478 registers, mean 3.819 ns, 3.654 to 4.020 ns, skew 0.366 ns
+    clock_eco_balance: before: partition_0 pin plus insertion 3.666 ns, offset -0.152 ns
+    clock_eco_balance: before: bank_0 pin 3.578 ns, output registers 3.776 ns, lead 0.198 ns
+    clock_eco_balance: before: bank_5 pin 3.444 ns, output registers 3.733 ns, lead 0.289 ns
+
+The copies read 0.025 ns earlier than in the flat design, since the partition is its timing
+view in this session. ``flow/snowbell/clock_eco_balance.tcl`` then measures each chain cell's
+delay (0.110 ns in front of a ``buf_1``, 0.117 ns in front of a ``buf_4``, 0.127 ns in front of a
+``buf_8``), takes chain cells out in front of late leaves and bank pins, and adds them in front of
+early leaves, early bank pins and the partition branches. The first dry run left two leaves
+early because the tree builder's dummy loads (``clkload``) counted as other clock cells on
+their nets; they now move with the leaf. The dry run foretells, from the measured steps:
+
+.. list-table:: ECO-stage balance on run t1's routed database, slow corner (foretold, not routed)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before (extracted)
+     - Foretold after
+   * - Skew over the top's registers
+     - 0.366 ns
+     - 0.250 ns
+   * - Copies from the top's mean (timing view)
+     - -0.159 to -0.141 ns
+     - -0.031 to -0.013 ns
+   * - Bank leads on their own output registers
+     - 0.198 to 0.568 ns
+     - 0.437 to 0.550 ns
+   * - Cells in, out or resized
+     -
+     - 82
+
+Timed with sign-off's extraction and ``func.sdc`` on run t1's final database, the balance left
+setup at slow at +0.330 ns and hold at fast at +0.059 ns, and raised hold at slow from +0.133 to
++0.226 ns. A run of the stage that stops before the detailed route legalised all 45 new or moved
+cells (largest move 24.8 um). The whole stage with its route has not run on run t1; release 1.3
+is its first full run.
+
+The same dry run showed that the stage never sized run t1's one load miss,
+``u_pool.g_bank[1].bank_out_data[4]``: the timer gives the register's name without the escaped
+brackets that the database keeps, so the lookup failed and printed "is not an instance of the
+top". The lookup now tries the escaped name and sizes by swapping the master, and the dry run
+sized it from ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2`` with no load miss left on the old wires.
