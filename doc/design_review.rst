@@ -11,6 +11,8 @@ showed, and rows 21 to 25 come from that review. Row 26 was found while the seco
 power grid was built. Rows 27 to 41 come from the review of the power recovery changes (the
 top's clock tree built as planned, the partition's smaller tree buffers and the bank clock lead
 of 0.35 to 0.65 ns), by reviewers who had only the requirements and the changed specification.
+Rows 42 to 53 come from a review of the clock balance in the ECO stage, by a reviewer who had only
+the requirements and the changed specification.
 Rows 5, 6, 10, 11, 16 and 17 name the first floorplan's bank rows,
 channels and central band, which the second floorplan replaces with bank columns, lanes and a
 corridor (row 18). Each finding held for the plan as reviewed and is handled by the
@@ -378,3 +380,98 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
        offsets as built.
      - ``make flat-timing`` port table on run t1: all four copies met, least +0.340 ns
        (``rst_n``, group 3)
+   * - 42
+     - The ECO-stage balance moves leaves, bank pins and partition pins after the route stage's hold
+       repair, so hold cells sized to the old tree can come up short, for example on the short path
+       from a return landing register into a partition copy that moves about 0.13 ns later.
+     - Serious
+     - The stage's own repair runs after the balance wherever the extracted hold is under 0.02 ns at
+       either corner, and the copy's move is inside the partition's timing view that the top times
+       against. Sign-off's slack check times hold in both modes at both corners on the final layout,
+       and flat timing times every boundary path of the four copies.
+     - Run t1's final database timed with the balance applied (hold at fast +0.059 ns before and
+       after), sign-off's slack check and ``make flat-timing`` in release 1.3
+   * - 43
+     - The stage routes the whole top again, so the corrections computed on the old clock wires may
+       not hold on the new ones.
+     - Serious
+     - Stated in the specification. The new route follows the kept guides, and the step prints its
+       figures before any change so that each run's drift can be read against the clock report.
+     - ``make clock-report`` on release 1.3's final layout against the stage's foretold figures
+       (``runs/release_1_3.rst``)
+   * - 44
+     - The balance has no routed result, only a dry run, and legalising new cells in a routed design
+       met DRT-9419 before.
+     - Serious
+     - DRT-9419 came from detailed placement inside an incremental global route with the route
+       stage's antenna diodes in place. The ECO stage legalises only its new and resized cells with
+       every other cell locked. A miss after the route stands in ``signoff/pending`` with its
+       figure.
+     - A run of the stage on run t1's routed database up to its route (45 cells legalised, largest
+       move 24.8 um) and release 1.3's full ECO stage
+   * - 45
+     - Moving launch and capture leaves can take setup from the request hop, and raising the top's
+       mean moves the egress launch against its output budget.
+     - Serious
+     - The stage's repair runs where the extracted setup is under its margin after the change. The
+       port budgets are set against the mean clock arrival that the SDC reads on the final layout,
+       so a higher mean moves the budget with it.
+     - Run t1's final database timed with the balance applied (setup at slow +0.330 ns before and
+       after), sign-off's slack check and ``make flat-timing`` pool and port tables in release 1.3
+   * - 46
+     - The bank lead is judged only at the slow corner, and the SRAM input hold at fast rests on an
+       estimated fast-corner lead.
+     - Serious
+     - None in the step. The SRAM's input hold is a timing check of the bank's own timing view,
+       which sign-off's hold check reads at the fast corner on the final layout, and the clock
+       report prints every bank's lead at fast too.
+     - Sign-off's slack check at fast, ``make clock-report`` fast runs in release 1.3
+   * - 47
+     - The branch-buffer resize in step 8 is undefined and can overshoot or slow the partition pin's
+       edge.
+     - Minor
+     - The specification names the buffer (``clock_partition_0`` to ``3``) and the size, and the
+       resize is kept only if its timed change brings the copy nearer its target. Sign-off's slew
+       check covers the pin at every corner.
+     - Sign-off's electrical check in release 1.3
+   * - 48
+     - The sign of the copy offset and the view in which step 8 measures it are not stated.
+     - Minor
+     - The specification defines the offset as the copy's mean less the top's mean and says that
+       step 8 uses the insertion delay from ``make chan_group-latency`` and leaves the 0.025 ns view
+       difference in.
+     - Text
+   * - 49
+     - Moving the partition pins changes shift-mode hold at the boundary lockup latches, and the
+       stage looks only at functional mode.
+     - Serious
+     - The stage's repair reads the flow's constraints, which leave scan enable free, so shift paths
+       are timed there too. Sign-off's slack check covers ``shift`` at both corners.
+     - Sign-off's slack check in ``shift`` in release 1.3, ``make scan-shift``
+   * - 50
+     - Step 6 leaves open which quantities are the leaf's and which the top's, and how many cells
+       come out.
+     - Minor
+     - Step 6 rewritten with every quantity named and the stopping rules for removal and addition.
+     - Text
+   * - 51
+     - The default of ``CLOCK_ECO_BALANCE`` and whether the stage is an ECO in the requirements'
+       sense are not stated.
+     - Minor
+     - The specification states that the Makefile sets it to 1, so ``make signoff`` runs it, and
+       that it is a post-route step of the flow, not an ECO of a frozen design.
+     - Text
+   * - 52
+     - A late leaf without a chain in front of its driver cannot be pulled in, and the text does not
+       say how many leaves are skipped.
+     - Minor
+     - The log names the five earliest and five latest leaves after the step and marks those left
+       alone. The run record gives the top's mean before and after.
+     - The ECO stage's log in release 1.3 (``runs/release_1_3.rst``)
+   * - 53
+     - The section says that delay is only ever added, which the ECO step contradicts, and the
+       agreement with the clock report rests on one run.
+     - Minor
+     - The sentence is limited to the tree stage. The step prints its figures before any change in
+       every run.
+     - The ECO stage's log against ``make clock-report`` in release 1.3

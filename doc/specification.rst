@@ -1139,9 +1139,9 @@ fewer. Two gates of the stage-5 return registers are copied on the current place
 inputs, so the gated clock is unchanged.
 
 The tree is balanced at the slow corner, with the flow's wire model fitted to sign-off's
-extraction, by ``flow/snowbell/clock_balance.tcl``. Delay is only ever added, as chains of
-``sg13g2_buf_1`` in front of a tap or pin buffer, and every step is measured again after the
-new cells are legalised:
+extraction, by ``flow/snowbell/clock_balance.tcl``. At this stage delay is only ever added, as
+chains of ``sg13g2_buf_1`` in front of a tap or pin buffer, and every step is measured again
+after the new cells are legalised:
 
 1. The mean latency of the registers behind every register tap and gate tap goes to one target
    T, the latest of those means and of each partition pin's arrival plus the partition's
@@ -1169,32 +1169,49 @@ route inside the route stage's first hook was then measured on run t1's tree sta
 top's mean 0.44 ns later than sign-off's extraction of the final layout and the copies 0.30 ns
 early, so it does not foretell the targets and no balance runs there.
 
-The last balance runs in the ECO stage on the routed top (``flow/snowbell/clock_eco_balance.tcl``,
-``CLOCK_ECO_BALANCE=1``), where the wires are extracted as sign-off extracts them. On run t1's
-routed database that extraction gave the clock report's figures to the picosecond (mean 3.819 ns,
-skew 0.366 ns, bank leads 0.198 to 0.568 ns); the partition copies read 0.025 ns earlier there
-than in the flat design, since the partition is its timing view at that stage. At the slow corner
-it:
+The last balance is a post-route step of the flow, not an ECO of a frozen design. It runs in
+the ECO stage on the routed top (``flow/snowbell/clock_eco_balance.tcl``), where the wires are
+extracted as sign-off extracts them. ``CLOCK_ECO_BALANCE`` is 1 in the Makefile, so ``make
+signoff`` runs it. On run t1's routed database that extraction gave the clock report's figures
+to the picosecond (mean 3.819 ns, skew 0.366 ns, bank leads 0.198 to 0.568 ns), and the step
+prints the same figures before it changes anything in every run. A copy's offset is its mean
+less the top's mean, so a negative offset is early. The copies read 0.025 ns earlier in the ECO
+stage than in the flat design, since the partition is its timing view there, and the step
+leaves that difference in. At the slow corner the step:
 
 5. measures the delay of every existing chain cell from the arrivals at its input and output,
    and takes the mean in front of each kind of driven cell as the step;
-6. takes chain cells out in front of the driver of a leaf whose latest register is more than
-   0.10 ns after the registers' mean (``CLOCK_ECO_LEAF_WINDOW``), then adds cells in front of
-   the driver of a leaf whose earliest register is more than 0.25 ns before the latest register
-   (``CLOCK_ECO_SKEW_GOAL``), as far as the leaf's own latest register stays at or before it.
-   The tree builder's dummy loads on a leaf move with it; a driver that also feeds other clock
-   buffers is left alone;
-7. brings each bank clock pin to 0.5 ns before its own output registers as the leaves now stand,
-   taking chain cells out where the pin is late and adding them where it is early;
-8. brings each partition pin to the registers' mean less the insertion delay, with chain cells
-   and then, for less than half a step left early, the branch buffer one size smaller, timed
-   again on its unchanged wires.
+6. takes chain cells out, one at a time from the driver's input up, in front of the driver of
+   a leaf whose own latest register is more than 0.10 ns after the top's mean
+   (``CLOCK_ECO_LEAF_WINDOW``), while the delay taken out stays within half a step of that
+   excess less 0.05 ns. It then takes the top's latest register L as the leaves now stand,
+   and adds to the driver of each leaf whose own earliest register is more than 0.25 ns
+   before L (``CLOCK_ECO_SKEW_GOAL``) the fewest cells that bring it past, as far as that
+   leaf's own latest register stays at or before L. The tree builder's dummy loads on a leaf
+   move with it. A leaf whose driver also feeds other clock buffers, or is a tap or branch
+   buffer, is left alone, and the log names the five earliest and five latest leaves after
+   the step and marks those left alone;
+7. brings each bank clock pin to 0.5 ns before its own output registers as the leaves now
+   stand, taking chain cells out where the pin is late and adding them where it is early;
+8. brings each partition pin plus the insertion delay from ``make chan_group-latency`` to the
+   top's mean, with chain cells in front of the branch buffer at the pin (``clock_partition_0``
+   to ``3``, an ``sg13g2_buf_8``). Where less than half a step is left early, that buffer goes
+   one size down (``sg13g2_buf_4``) only if its change, timed again on its unchanged wires,
+   leaves the copy nearer its target. Sign-off's slew check covers the partition pin at every
+   corner.
 
-Any change sends the stage on to its full route. The figures after the change are foretold
-from the measured steps, since the new nets have no wires until the route; on run t1's routed
-database they were skew 0.250 ns, copies -0.031 to -0.013 ns, bank leads 0.437 to 0.550 ns,
-with 82 cells in, out or resized (a dry run of the stage, not a routed result). The clock
-report on the final layout judges what the route makes of it.
+The figures after the change are foretold from the measured steps, since the new nets have no
+wires until the route. On run t1's routed database they were skew 0.250 ns, copies -0.031 to
+-0.013 ns in the ECO stage's view, bank leads 0.437 to 0.550 ns, with 82 cells in, out or
+resized (a dry run of the stage, not a routed result). Timed with sign-off's extraction and
+``func.sdc`` on that database, the change left setup at slow at +0.330 ns and hold at fast at
++0.059 ns. After the step the stage runs its own repair where the extracted slack is below its
+margin (setup 0.0 ns, hold 0.02 ns, at both corners), then destroys every wire and routes the
+whole top again on the kept guides, so the clock nets take new wires along the same guides.
+Only the new and resized cells move in legalisation. The clock report on the final layout
+judges what the route makes of it, and sign-off's slack check covers both modes at both
+corners, the shift paths at the lockup latches included. A target missed there stands in
+``signoff/pending`` with its figure, and there is no second pass.
 
 The partition's insertion delay is the mean latency of its registers counted from the cells
 that its ``clk`` pin drives, read at the slow corner on sign-off's extraction of the partition
