@@ -90,7 +90,7 @@ proc measure {} {
   }
   foreach bank [lsort [dict keys $outputs]] {
     set values [dict get $outputs $bank]
-    foreach iterm [[$balance_block findNet clock_tap_bank_$bank] getITerms] {
+    foreach iterm [[[[$balance_block findInst clock_tap_bank_$bank] findITerm X] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
