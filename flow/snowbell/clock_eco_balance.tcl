@@ -25,7 +25,8 @@
 # correction are foretold from the measured steps and printed as such; the clock report on the
 # final layout gives the real ones.
 #
-# Sets ::clock_eco_changed to the number of cells put in, taken out or resized.
+# Sets ::clock_eco_changed to the number of cells put in, taken out or resized, and
+# ::clock_eco_nets to the nets that it made or changed.
 
 namespace eval eco_balance {
   variable block [ord::get_db_block]
@@ -199,6 +200,7 @@ proc eco_balance::insert {inst input count} {
     set net [[$new findITerm X] getNet]
     $net rename ${name}_net
     $net setNonDefaultRule NULL
+    lappend ::clock_eco_nets ${name}_net [[[$new findITerm A] getNet] getName]
   }
 }
 
@@ -224,6 +226,7 @@ proc eco_balance::remove {inst input need} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $net
     $pin connect $upstream
+    lappend ::clock_eco_nets [$upstream getName]
     set taken [expr {$taken + $delay}]
     incr ::clock_eco_changed
   }
@@ -236,6 +239,7 @@ proc eco_balance::input_of {inst} {
 }
 
 set ::clock_eco_changed 0
+set ::clock_eco_nets {}
 lassign [eco_balance::measure] leaves mean pins
 eco_balance::report before $leaves $mean $pins
 set steps [eco_balance::steps]

@@ -118,6 +118,7 @@ foreach inst [$block getInsts] {
 
 # The clock tree balanced on the extracted wires (flow/snowbell/clock_eco_balance.tcl)
 set ::clock_eco_changed 0
+set ::clock_eco_nets {}
 if {[info exists ::env(CLOCK_ECO_BALANCE)] && $::env(CLOCK_ECO_BALANCE)} {
   source flow/snowbell/clock_eco_balance.tcl
 }
@@ -232,6 +233,26 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 # Timing and fanout repair where a miss is left, on placement estimates with the fitted values
 remove_fillers
 global_route -start_incremental
+
+# Nets that the clock balance made or changed before the incremental route began
+# The router routes again only the nets that change after -start_incremental, and release 1.3
+# left the balance's new nets without guides and open. Each sink is connected again so that
+# the router takes the net as changed.
+set touched 0
+foreach name [lsort -unique $::clock_eco_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  incr touched
+}
+puts "eco: $touched nets of the clock balance marked for the route"
 estimate_parasitics -placement
 if {[fanout_misses] > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
@@ -290,6 +311,52 @@ foreach net [$block getNets] {
 puts "eco: $changed_cells cells new, resized or moved; $rerouted nets routed again"
 
 global_route -end_incremental -allow_congestion
+
+# Guides for balance nets inside one gcell
+# The incremental route gives no guide to a new net whose pins share one gcell, and the detailed
+# router left three such nets of the clock balance open in release 1.3. Each gets guides over
+# its pins' gcells on Metal1 to Metal3, as the full route gives a net of one gcell.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc gcell_edges {edges low high} {
+  set first [lindex $edges 0]
+  set last [lindex $edges end]
+  foreach edge $edges {
+    if {$edge <= $low} {
+      set first $edge
+    }
+    if {$edge > $high} {
+      set last $edge
+      break
+    }
+  }
+  return [list $first $last]
+}
+set guided 0
+foreach name [lsort -unique $::clock_eco_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [gcell_edges $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
+  lassign [gcell_edges $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
+  foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal2} {
+    set tech [ord::get_db_tech]
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+  puts [format "eco: %s given guides over %.1f x %.1f um" $name \
+    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+  incr guided
+}
+puts "eco: $guided nets of the clock balance given guides of their own"
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORT)]
 detailed_route {*}$route_args
 

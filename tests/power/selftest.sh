@@ -21,6 +21,9 @@ while [ $# -gt 0 ]; do
   esac
   shift 2
 done
+# The planted copies link back to these folders, so they are made absolute
+case "$partition" in /*) ;; *) partition=$root/$partition ;; esac
+case "$top" in /*) ;; *) top=$root/$top ;; esac
 rm -rf "$build"
 mkdir -p "$build"
 
