@@ -598,7 +598,31 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 441,030 (top's own cells)
      - 
+   * - `release_1_3`_
+     - chan_group
+     - 33eafbe
+     - release sign-off, from a clean checkout, one commit start to end
+     - 0.246
+     - 0.000
+     - 0.102
+     - 0
+     - 0
+     - 700,266
+     - 65.96% (sign-off's)
+   * - `release_1_3`_
+     - snowbell
+     - 33eafbe
+     - release sign-off, from a clean checkout, one commit start to end; failed on 3 open nets
+       of the ECO stage's clock balance
+     - 0.256
+     - 0.000
+     - 0.005
+     - 0
+     - 0 (3 opens in routing and LVS)
+     - 442,093 (top's own cells)
+     - 
 
+.. _release_1_3: release_1_3.rst
 .. _release_1_2: release_1_2.rst
 .. _power_recovery: power_recovery.rst
 .. _release_1_1: release_1_1.rst

@@ -563,3 +563,17 @@ The same dry run showed that the stage never sized run t1's one load miss,
 brackets that the database keeps, so the lookup failed and printed "is not an instance of the
 top". The lookup now tries the escaped name and sizes by swapping the master, and the dry run
 sized it from ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2`` with no load miss left on the old wires.
+
+Release 1.3
+-----------
+
+Release 1.3 (``runs/release_1_3.rst``) built all of this from one commit. Sign-off's power check
+gave 135.865 mW at the workload, 23.1% under release 1.2 and 23.0 mW under the target: the four
+partitions at 28.302 mW each and the top's own 22.658 mW, of which the clock network is
+6.809 mW. Setup slack is +0.246 ns in the partition and +0.256 ns at the top at slow, above the
++0.15 ns that the recovery keeps. The partition is signed off. The top failed routing, LVS and
+parasitics on three nets that the ECO stage's balance made and its incremental route never
+routed, so flat timing and the clock report did not run on it. The ECO stage's own measurement
+with sign-off's extraction, read on its output after the release, gives skew 0.283 ns, copies
+-0.066 to -0.054 ns and bank leads 0.394 to 0.586 ns, inside every target. Both the power and
+the clock targets stay pending until a release whose top is signed off confirms them.

@@ -9,7 +9,7 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 
 ![snowbell routed](runs/snowbell_routed.png)
 
-The top's final GDS of release 1.2 (`runs/release_1_2.rst`), routing layers only: four
+The top's final GDS of release 1.3 (`runs/release_1_3.rst`), routing layers only: four
 partitions in the corners, the eight banks turned and back to back in the middle of the pool
 column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
 arrive through the plain channel on the left. The placement of the second floorplan with the
@@ -18,30 +18,34 @@ top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's o
 
 ## Status
 
-Release 1.2 (`runs/release_1_2.rst`) is **signed off** at both levels. It ran `make signoff` once
-from a clean clone of commit d5a5e25, from start to end with no change to the checkout, and then
-`signoff run --release` at both levels. Its verdicts as printed:
+Release 1.3 (`runs/release_1_3.rst`) ran `make signoff` once from a clean clone of commit
+33eafbe, from start to end with no change to the checkout, and then `signoff run --release` at
+both levels. The partition is **signed off**; the top is **not**. Its verdicts as printed:
+
+    SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL snowbell (not signed off): 28 passed; failed: routing, lvs, parasitics; not applicable: frozen, rebuilt, faults
+
+The top fails on three open clock nets that the ECO stage's new clock balance made and its
+incremental route never gave guides. Every other sign-off check of the top passes, among them
+slack at every corner in both modes (setup +0.256 ns at slow, hold +0.005 ns at fast) and power,
+135.9 mW against release 1.2's 176.6 mW and the target of 158.9 mW. `make signoff` ended
+`7 passed, 5 failed`: the top's sign-off run, flat timing, the clock report and the hand-off
+package stopped on the open nets, and the power breakdown's selftest on a fault of its own. The
+fix of the ECO stage (879fc29) is not yet through a release, and `signoff/pending` lists every
+miss with its figure.
+
+Release 1.2 (`runs/release_1_2.rst`, commit d5a5e25) is the last release whose top is signed off:
 
     SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS snowbell: 31 passed; not applicable: frozen, rebuilt, faults
 
-`make signoff` ended `11 passed, 0 failed`, its own checks and the hand-off package included.
-Releases 1.0 and 1.1 are recorded in `runs/release_1_0.rst` and `runs/release_1_1.rst`. The RTL
-was frozen at commit 101ebc8 and changed twice since, each for a reason in its commit
+Release 1.3 recovers power with release 1.2's RTL, outline and pins (`runs/power_recovery.rst`).
+The partition's clock tree is built from smaller buffers, and the top's clock tree is built as
+the specification plans it, with a trunk, a root in the corridor, balanced branches, each bank
+clocked 0.5 ns before its output registers, and a last balance on the extracted wires in the ECO
+stage. Releases 1.0 and 1.1 are recorded in `runs/release_1_0.rst` and `runs/release_1_1.rst`.
+The RTL was frozen at commit 101ebc8 and changed twice since, each for a reason in its commit
 (`runs/rtl_freeze.rst`).
-
-The commits after release 1.2 recover power with the same RTL, outline and pins
-(`runs/power_recovery.rst`). The partition's clock tree is built from smaller buffers, and the
-top's clock tree is built as the specification plans it, with a trunk, a root in the corridor,
-balanced branches and each bank clocked 0.5 ns before its output registers. These changes have
-not been through a release. The partition with its new tree (run p1) passes sign-off's checks at
-28.3 mW against 35.8 mW. The top with its new tree (run t1, routed without the ECO stage) takes
-136.0 mW in all against 176.6 mW, with setup +0.330 ns and hold +0.059 ns, and fails sign-off only
-on one load of 323.9 fF (limit 300 fF) that the ECO stage would size and on the record of the
-changed figures. The clock report now judges the tree's targets: run t1 meets the bank clock
-slew and misses the other three, though by far less than release 1.2. Release 1.3, one
-`make signoff` from a clean clone and the release runs, is the next step, and `signoff/pending`
-lists the two targets that wait for it.
 Figures name their run; `runs/README.rst` has the table of runs.
 
 | Target | Measured | Run | State |
@@ -50,35 +54,55 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Bench on the RTL | 12 of 12 runs pass at the top (16 of 16 items of sign-off's bench check); the four reset runs also pass from three random starts (`make ci-bench`) | CI | met |
 | Coverage 90% of lines and branches | passes at both levels | CI, `chan_group_signoff_sixth` | met |
 | Mutants | top: 28 of 30 over all modules, 19 of 20 in control logic; partition: 27 of 30 and 19 of 20 by its own bench, its design bench, alone (so also at a release) | CI, `partition_bench` | met |
-| Partition sign-off | `SIGNOFF PASS`, 28 checks: setup +0.244 ns (slow), hold +0.079 ns, both modes, DRC, LVS, antenna, IR 0.11%, equivalence, gatesim 18 of 18, clocks, 35.8 mW | run i's layout with the partition's own bench as design bench (`partition_bench`, recorded) | met |
+| Partition sign-off | `SIGNOFF PASS`, 28 checks: setup +0.246 ns (slow), hold +0.102 ns, both modes, DRC, LVS, antenna, IR 0.07%, equivalence, gatesim 18 of 18, clocks, 28.3 mW | `make signoff` in release 1.3 (recorded) | met |
 | Partition outline | 1125.12 x 967.68 um (1,088,756 um2, goal at most 1,107,000), 57.98% | `flow/common/outline.py`, run i | met |
 | Top outline | 3175.20 x 1984.50 um (6,301,184 um2, goal at most 6,360,000) at 1.600, 52.65% as placed | `scripts/check_floorplan.py` on placement e | met |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, turned banks and pin sides, frozen north pin order, west pins at the channel mouth | checked, and the check fails on a planted bad floorplan | `make check-floorplan`, `make check-floorplan-selftest-top` | met |
-| Top global route | no overflow on any layer (22.7% usage) | placements e, g, h, releases 1.0 to 1.2 | met |
-| Top detailed route | 0 violations, 0 antenna violations, no iteration bound (1 h 41 min on twelve threads with its antenna rounds) | routes e, g, h, releases 1.0 to 1.2 | met |
-| Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars: setup +0.244 ns (slow), hold +0.079 ns, both modes, DRC, LVS, antenna, IR 0.11%, gatesim 18 of 18, 35.8 mW, figures equal to its recorded row | release 1.2 | met |
-| Top sign-off | `SIGNOFF PASS snowbell: 31 passed` at the release bars: setup +0.553 ns at slow, hold +0.042 ns at fast, both modes; routing, drc (862 rules and density) and antenna 0, the partitions' 980 pins included; lvs, equiv, rtl, gatesim 24 of 24, clocks, slew, load and fanout at every corner, grid, IR 0.75%, levels, power 176.6 mW, goals, lock and record | release 1.2 | met |
-| Flat timing across both levels | all four runs pass: worst setup +0.262 ns at slow, worst hold +0.067 ns at fast; every stage of all 32 partition-bank pairs met (least +0.605 ns setup at slow, +0.095 ns hold at fast; stage 1-2 from the landing FIFO's entries, read pointer and count); partition port budgets met in all four copies | `make flat-timing` in release 1.2 | met |
-| Clock tree at slow: skew at most 0.30 ns, copies within 0.10 ns of the top's mean, bank clock 0.35 to 0.65 ns before its output registers, bank clock slew at most 0.19 ns | release 1.2: skew 0.897 ns, copies -0.066 to +0.187 ns, bank leads -0.156 to +0.197 ns, slew 0.047 ns; run t1 (new tree): skew 0.366 ns, copies -0.132 to -0.114 ns, bank leads 0.198 to 0.568 ns (banks 0 and 5 short), slew 0.045 ns | `make clock-report` on release 1.2's sign-off output; `scripts/clock_report.sh` on run t1's (`runs/power_recovery.rst`) | missed, pending |
-| Power at the workload at most 158.9 mW (10% under release 1.2) | release 1.2: 176.6 mW; run t1: 136.0 mW (partitions 4 x 28.302 mW, top's own 22.8 mW, clock network 6.9 mW against 17.3) | sign-off's power check, release 1.2 and runs p1 and t1 | met on run t1, pending (release 1.3) |
-| Hand-off package | 47 files for both levels with a manifest; each mode's SDC, read alone, gives the same slow-corner slack as the mode's constraints (the top's equal to sign-off's) with every port budgeted; pin order as frozen; antenna figures on every signal pin of both LEFs but the top's three unread APB inputs | `make handoff` in release 1.2 | met |
-| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 to 1.2 | met |
-| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.2 | met |
-| Current density | partition: worst 20.8% of the LEF's DC limit; top: worst 49.6% (Metal1) | `make current-density` in release 1.2 | met |
+| Top global route | no overflow on any layer (22.1% usage) | placements e, g, h, releases 1.0 to 1.3 | met |
+| Top detailed route | 0 violations, 0 antenna violations, no iteration bound (1 h 22 min on twelve threads with its antenna rounds; the ECO stage's full route 51 min); in release 1.3 three new nets of the ECO stage's clock balance were never routed (no guide) | routes e, g, h, releases 1.0 to 1.3 | open in release 1.3, pending |
+| Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars: setup +0.246 ns (slow), hold +0.102 ns, both modes, DRC, LVS, antenna, IR 0.07%, gatesim 18 of 18, 28.3 mW, figures equal to its recorded row | release 1.3 | met |
+| Top sign-off | release 1.3: `SIGNOFF FAIL snowbell (not signed off): 28 passed; failed: routing, lvs, parasitics` on three open clock nets; setup +0.256 ns at slow, hold +0.005 ns at fast, both modes; drc and antenna 0, slew, load and fanout at every corner, gatesim 24 of 24, IR 0.27%, power 135.9 mW, lock and record pass. Release 1.2: `SIGNOFF PASS snowbell: 31 passed` (setup +0.553 ns, hold +0.042 ns) | releases 1.3 and 1.2 | missed in release 1.3, pending |
+| Flat timing across both levels | release 1.3: not run, since the extraction leaves the three open nets without parasitics; run t1 passed all four runs (setup +0.261 ns at slow, hold +0.059 ns at fast, least pool stage +0.348 ns, ports +0.340 ns); release 1.2 passed (+0.262 ns, +0.067 ns) | `make flat-timing` in releases 1.3 and 1.2, run t1 | not run in release 1.3, pending |
+| Clock tree at slow: skew at most 0.30 ns, copies within 0.10 ns of the top's mean, bank clock 0.35 to 0.65 ns before its output registers, bank clock slew at most 0.19 ns | release 1.3, the ECO stage's own measurement with sign-off's extraction (the clock report did not run): skew 0.283 ns, copies -0.066 to -0.054 ns in the partition's timing view, bank leads 0.394 to 0.586 ns, slew not measured; run t1 (clock report): 0.366 ns, -0.132 to -0.114 ns, 0.198 to 0.568 ns, 0.045 ns; release 1.2: 0.897 ns, -0.066 to +0.187 ns, -0.156 to +0.197 ns, 0.047 ns | `clock_eco_balance.tcl` measurement on release 1.3's layout; `make clock-report` on run t1 and release 1.2 | met on the stage's measurement, not judged by the clock report, pending |
+| Power at the workload at most 158.9 mW (10% under release 1.2) | release 1.3: 135.865 mW (-23.1%): partitions 4 x 28.302 mW, top's own 22.658 mW, of it clock network 6.809 mW against 17.314; release 1.2: 176.646 mW | sign-off's power check in release 1.3 | met, from a top sign-off run that failed on routing, pending |
+| Hand-off package | release 1.3: stopped with 16 inputs missing (the clock reports and flat timing logs); release 1.2: 47 files for both levels with a manifest, each mode's SDC read alone giving the same slow-corner slack, pin order as frozen, antenna figures on every signal pin | `make handoff` in releases 1.3 and 1.2 | missed in release 1.3, pending |
+| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 to 1.3 | met |
+| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.3 | met |
+| Current density | partition: worst 19.9% of the LEF's DC limit; top: worst 20.1% (Metal1) | `make current-density` in release 1.3 | met |
 | Four-state reset | no control output unknown after reset at either level | `scripts/fourstate.sh` (CI) | met |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
 ### Open items
 
+- **The top's three open nets (release 1.3).** The ECO stage's clock balance made its nets
+  before the stage began its incremental route, and the route gave three of them, each within
+  one or two gcells, no guide, so the detailed router left them open. Routing, LVS and parasitics
+  fail on them, and flat timing, the clock report and the hand-off package refuse the layout.
+  Commit 879fc29 marks the balance's nets after the incremental route starts and gives a net
+  still without guides its own; on release 1.3's routed database the stage, stopped before its
+  detailed route, then gave all three guides. The next release runs it whole.
+- **Clock tree targets.** Three attempts: the tree stage's balance on placement estimates (run
+  t1: skew 0.366 ns, copies 0.11 to 0.13 ns early, banks 0 and 5 short), a second balance on the
+  global route (stopped by DRT-9419, and the global route's wire model was later measured 0.44 ns
+  off sign-off's), and the ECO stage's balance on sign-off's extraction (release 1.3). On the
+  last, the stage's own measurement after the route meets all three (skew 0.283 ns, copies
+  -0.066 to -0.054 ns, bank leads 0.394 to 0.586 ns), but the clock report has not judged it.
+- **Power** is 135.9 mW in release 1.3's power check, 23.0 mW under the target, but from a top
+  sign-off run that failed on the open nets.
+- **Hold at fast at the top** is +0.005 ns in release 1.3 in both modes (release 1.2: +0.042 ns),
+  with the three open nets timed as wires of no length. It was not traced further.
+- **The power breakdown's selftest** linked its planted copies to the sign-off folders by a
+  relative path and failed in release 1.3; fixed in 879fc29, where it passes in the checkout.
 - **The routed-database ECO** (`make snowbell-eco`, part of `make signoff`) routes the whole top
   again on its guides when it repairs anything, since routing only the touched nets stops the
   router on this top (DRT-1010), and destroying also every net at a bank, partition or port
-  left the router's first pass with 567,490 violations. In release 1.2 it sized one cell and its
-  full route and two antenna rounds took 73 minutes on twelve threads.
+  left the router's first pass with 567,490 violations. In release 1.3 it balanced the clock,
+  sized one cell and routed the whole top again with two antenna rounds in 51 minutes on twelve
+  threads.
 - **Top current density** was judged at a cell pin's width on a strip that carries a rail's
   current, and read 126% on route g. The check now takes such a strip at the rail's width
-  (`runs/snowbell_closure.rst`), and the top's worst is 49.6% in release 1.2.
+  (`runs/snowbell_closure.rst`), and the top's worst is 20.1% in release 1.3.
 - **Partition mutant survivors.** The partition's own bench is its design bench, with the top
   bench as its extra bench, since an extra bench does not count at a release. The survivors (the
   RRC's negative saturation, the pad counter's saturation, the arrival count and the FIFO flush)
@@ -101,10 +125,6 @@ Figures name their run; `runs/README.rst` has the table of runs.
   (`make clock-report`) holds only the bank clock pins to the specification's 0.19 ns at slow and
   prints the worst slew at the registers without judging it; sign-off's clocks check holds every
   clock pin to 150 ps at typical.
-- **Bank clock against the plan.** Release 1.2's tree does not launch the banks early: at slow
-  its banks are 0.156 ns after to 0.197 ns before their own output registers (clock report on
-  its sign-off output). The new tree places each bank pin 0.5 ns before them by construction
-  (run t1: 0.458 to 0.549 ns at the tree stage); the final figure waits for release 1.3.
 - **Clock trunk layers.** The trunk and branches carry a double-width, double-spacing rule, but
   their layers are the router's choice: the router's clock layer range covers every net of the
   tree, and held to Metal5 and TopMetal1 the global route of run t1 did not converge.
@@ -124,8 +144,10 @@ Figures name their run; `runs/README.rst` has the table of runs.
 - **Release 1.0** was run once (`runs/release_1_0.rst`): partition signed off, top failed on the
   ECO stage's faults. Lock was not applicable in its release runs, since its clean checkout had
   no locked limits beside it; release 1.1's checkout had, and its lock check passed.
-- **Release runs beside the own checks.** In releases 1.1 and 1.2 the release runs were started
+- **Release runs beside the own checks.** In releases 1.1 to 1.3 the release runs were started
   beside the later steps of `make signoff`, each with its own output folder, on the same build.
+  In release 1.3 the partition's first release run was started too early, before `make signoff`
+  had recorded the partition, and failed only on record; it was run again after the record.
 
 ## Layout of the repository
 
