@@ -12,7 +12,9 @@ power grid was built. Rows 27 to 41 come from the review of the power recovery c
 top's clock tree built as planned, the partition's smaller tree buffers and the bank clock lead
 of 0.35 to 0.65 ns), by reviewers who had only the requirements and the changed specification.
 Rows 42 to 53 come from a review of the clock balance in the ECO stage, by a reviewer who had only
-the requirements and the changed specification.
+the requirements and the changed specification. Where those rows name flat timing or the clock
+report in release 1.3, neither ran there, because three open nets of the top stopped them
+(``runs/release_1_3.rst``), and both stand in ``signoff/pending``.
 Rows 5, 6, 10, 11, 16 and 17 name the first floorplan's bank rows,
 channels and central band, which the second floorplan replaces with bank columns, lanes and a
 corridor (row 18). Each finding held for the plan as reviewed and is handled by the
@@ -397,8 +399,9 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
      - Serious
      - Stated in the specification. The new route follows the kept guides, and the step prints its
        figures before any change so that each run's drift can be read against the clock report.
-     - ``make clock-report`` on release 1.3's final layout against the stage's foretold figures
-       (``runs/release_1_3.rst``)
+     - The stage's own measurement on release 1.3's output against its foretold figures
+       (``runs/release_1_3.rst``: skew 0.244 foretold, 0.283 ns after the route); the clock report
+       did not run on that layout
    * - 44
      - The balance has no routed result, only a dry run, and legalising new cells in a routed design
        met DRT-9419 before.
@@ -408,7 +411,9 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
        every other cell locked. A miss after the route stands in ``signoff/pending`` with its
        figure.
      - A run of the stage on run t1's routed database up to its route (45 cells legalised, largest
-       move 24.8 um) and release 1.3's full ECO stage
+       move 24.8 um), and release 1.3's full ECO stage, which legalised and routed without a stop
+       but left three of the balance's new nets open for want of guides (``runs/release_1_3.rst``).
+       Those nets are now marked and given guides, not yet in a release
    * - 45
      - Moving launch and capture leaves can take setup from the request hop, and raising the top's
        mean moves the egress launch against its output budget.

@@ -1208,10 +1208,19 @@ resized (a dry run of the stage, not a routed result). Timed with sign-off's ext
 +0.059 ns. After the step the stage runs its own repair where the extracted slack is below its
 margin (setup 0.0 ns, hold 0.02 ns, at both corners), then destroys every wire and routes the
 whole top again on the kept guides, so the clock nets take new wires along the same guides.
-Only the new and resized cells move in legalisation. The clock report on the final layout
+Every net that the step made or changed is marked for the incremental route, and one that the
+route still leaves without guides, since its pins share one gcell, gets guides over its gcells
+on Metal1 to Metal3. Only the new and resized cells move in legalisation. The clock report on the final layout
 judges what the route makes of it, and sign-off's slack check covers both modes at both
 corners, the shift paths at the lockup latches included. A target missed there stands in
 ``signoff/pending`` with its figure, and there is no second pass.
+
+In release 1.3 the step started from a skew of 0.285 ns, copies 0.053 to 0.063 ns early and bank
+leads of 0.172 to 0.587 ns, and foretold 0.244 ns, 0.049 to 0.058 ns early and 0.440 to 0.558 ns.
+Its own measurement on the stage's output after the new route read 0.283 ns, 0.054 to 0.066 ns
+early and 0.394 to 0.586 ns. Three of its new nets were left open by that route, before the
+guides above were added, so the clock report did not judge the layout
+(``runs/release_1_3.rst``).
 
 The partition's insertion delay is the mean latency of its registers counted from the cells
 that its ``clk`` pin drives, read at the slow corner on sign-off's extraction of the partition
