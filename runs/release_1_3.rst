@@ -273,7 +273,11 @@ What stays open
   then gave all three nets guides. They stand in ``signoff/pending``.
 - **Flat timing, the clock report and the hand-off package** were not run on this layout, for
   the same cause. The clock figures above are the ECO stage's measurement.
-- **Hold at fast** is +0.005 ns at the top in both modes (release 1.2: +0.042 ns). The three open
-  nets are timed as wires of no length, and the figure was not traced further.
+- **Hold at fast** is +0.005 ns at the top in both modes (release 1.2: +0.042 ns), from
+  ``u_pool.g_bank[4].bank_req_mask[3]`` to bank 4's ``A_BM[24]``. The balance put delay cells in
+  front of the early leaves of bank 4's output registers and then moved bank 4's clock pin
+  0.127 ns later to keep its lead, which comes off the SRAM input hold of the bank's request
+  paths (design review, rows 42 and 46). The stage's hold repair runs before its route, on the
+  figure before the move, so it did not act. The balance does not yet weigh that hold.
 - **The top's rows of ``runs/signoff.csv``** stay release 1.2's, as a failing run is not kept as
   the reference. The partition's rows are this release's.

@@ -91,7 +91,11 @@ Figures name their run; `runs/README.rst` has the table of runs.
 - **Power** is 135.9 mW in release 1.3's power check, 23.0 mW under the target, but from a top
   sign-off run that failed on the open nets.
 - **Hold at fast at the top** is +0.005 ns in release 1.3 in both modes (release 1.2: +0.042 ns),
-  with the three open nets timed as wires of no length. It was not traced further.
+  from `u_pool.g_bank[4].bank_req_mask[3]` to bank 4's `A_BM[24]`. The ECO stage's balance
+  delayed bank 4's output registers' early leaves by one step and then bank 4's clock pin by
+  0.127 ns to keep its lead, which takes that much from the SRAM input hold of the bank's
+  request paths, and the stage's hold repair ran before its route on the old figure. The
+  balance does not yet weigh the SRAM input hold when it moves a bank pin later.
 - **The power breakdown's selftest** linked its planted copies to the sign-off folders by a
   relative path and failed in release 1.3; fixed in 879fc29, where it passes in the checkout.
 - **The routed-database ECO** (`make snowbell-eco`, part of `make signoff`) routes the whole top
