@@ -318,7 +318,7 @@ by 0.415 ns, which the top's tree absorbs (below). Four copies save 30.1 mW, whi
 the total to an estimated 146.5 mW.
 
 The top's clock tree as planned
-------------------------------
+-------------------------------
 
 Release 1.2's tree was the tree builder's own over the whole top, with the bank pins moved up
 it and 198 buffers put beside far sinks after it was balanced. Its skew at the slow corner was
