@@ -235,7 +235,10 @@ Clocks and resets
    * - ``pclk``
      - 50 MHz at most, with no phase relation to ``clk``. 25 MHz in shift.
    * - ``rst_n``
-     - Asserted for at least 32 ``clk`` cycles with ``clk`` running
+     - Asserted for at least 32 ``clk`` cycles and at least 4 ``pclk`` cycles, with both
+       clocks running. The APB bridge needs up to three ``pclk`` cycles to see the reset and
+       withdraw a pending request, which the core could otherwise take again after its
+       release.
    * - ``presetn``
      - Asserted for at least 8 ``pclk`` cycles with ``pclk`` running
 
@@ -262,9 +265,9 @@ APB
 
 The port follows the AMBA APB Protocol Specification with ``pready`` and ``pslverr``. It has no
 ``pprot`` or ``pstrb``, so every write writes the whole register. ``paddr`` is a byte address
-whose bits 1:0 are ignored. Every access crosses into the core by a four-phase handshake and
-back, so ``pready`` comes at least four ``pclk`` cycles after the setup phase. Three kinds of
-access wait longer:
+whose bits 1:0 are ignored. Unless the core is in reset, an access crosses into the core by a
+four-phase handshake and back, so ``pready`` comes at least four ``pclk`` cycles after the setup
+phase. Three kinds of access wait longer:
 
 - A write that enables a channel writes the slot's settings over the configuration bus before
   it ends, up to 64 ``pclk`` cycles in all.

@@ -122,7 +122,9 @@ spends one credit. After ``rst_n`` the sender holds no credits. Credits arrive a
 A beat for channel c is forwarded to the slot that owns c only when all of these hold:
 ``ts_chan`` is below 12, c is enabled and not being disabled, and at least one credit is
 outstanding for c. Otherwise the beat is dropped. A beat for a disabled channel increments
-``CH_DROP[c]``. A beat for an enabled channel with no credit outstanding increments
+``CH_DROP[c]``. From the cycle after a disable is accepted the channel counts as disabled,
+so its beats are dropped and counted in ``CH_DROP[c]`` whether or not a credit is
+outstanding. A beat for an enabled channel with no credit outstanding increments
 ``CH_OVER[c]`` and sets ``OVERRUN[c]``. In both cases a beat for a channel below 12 still
 spends one outstanding credit when one is outstanding, so the count of credits held by the
 sender stays exact across enables, disables and remaps.
@@ -152,9 +154,10 @@ APB and register map
 
 The APB port follows the AMBA APB protocol with wait states and error response. Each access
 crosses to the core by a four-phase request and acknowledge, so ``pready`` follows the setup
-phase by at least four ``pclk`` cycles. An access that enables a channel takes longer, since
-it also writes the slot's settings (at most 64 ``pclk`` cycles in all). The address and data
-of an access are held in registers without reset, so an access is applied whole or not at all.
+phase by at least four ``pclk`` cycles. An access refused because the core is in reset can
+end with no wait state. An access that enables a channel takes longer, since it also writes
+the slot's settings (at most 64 ``pclk`` cycles in all). The address and data of an access
+are held in registers without reset, so an access is applied whole or not at all.
 
 An access ends with ``pslverr`` high and no effect when any of these hold: the core is in
 reset (``rst_n`` asserted or its release not yet synchronised), the address is not mapped
@@ -196,8 +199,8 @@ at every other time.
    * - 0x0
      - ``CH_MAP``
      - RW
-     - Bit 0 enable, bits 5:4 group, bits 9:8 slot. Reads give the map entry. See channel
-       control below.
+     - Bit 0 enable, bits 5:4 group, bits 9:8 slot. Other bits are ignored and read as zero.
+       Reads give the map entry. See channel control below.
    * - 0x4
      - ``CH_STEP``
      - RW
@@ -207,11 +210,15 @@ at every other time.
      - ``CH_MODE``
      - RW
      - Bits 2:0 QAM order (0 = 16, 1 = 32, 2 = 64, 3 = 128, 4 = 256; 5 to 7 refused), bit 4
-       annex (0 = A, 1 = C). Written only while the channel is disabled.
+       annex (0 = A, 1 = C). Other bits are ignored and read as zero. Written only while the
+       channel is disabled.
    * - 0xC
      - ``CH_STATUS``
      - RO
-     - Bit 0 enabled, bit 1 idle, bits 6:4 credits outstanding at the sender.
+     - Bit 0 enabled, bit 1 idle, bits 6:4 credits outstanding at the sender. The count gains
+       a credit at the edge that raises its pulse on ``ts_credit`` and loses a beat one edge
+       after the edge that samples it on ``ts_valid``. A read returns the count of one cycle of
+       the access.
 
 .. list-table:: Channel counters (RO, 16 bits, saturating, cleared by the core reset)
    :header-rows: 1
@@ -231,7 +238,8 @@ The slot window at 0x800 to 0xBFF gives read access to every slot register of th
 partitions. Group g, partition register address a (6 bits, see below) is at
 0x800 + 256g + 4a. Writes to the window are refused. Reads wait for the partition's answer.
 
-Reset values are zero except ``ID``. After a core reset every channel is disabled and idle,
+Reset values are zero except ``ID`` and the idle bit (bit 1) of ``CH_STATUS`` and of a
+slot's ``STATUS``, which reads 1. After a core reset every channel is disabled and idle,
 every map entry and owner entry is zero, and the settings are zero.
 
 Channel control
@@ -256,7 +264,7 @@ group and slot fields are ignored. From the next cycle the top drops the channel
 (still spending its outstanding credits) and issues it no more credits, and the slot stops
 its output. The top guarantees that every beat forwarded before the disable reaches the slot
 before the disable does. The slot is idle once no pool request or read return of its own is
-outstanding. It then empties its FIFO and clears its contexts, and the top clears the owner
+outstanding and 15 ``clk`` cycles have passed since the disable. It then empties its FIFO and clears its contexts, and the top clears the owner
 entry. The APB access of the disable ends only then, so when it ends the channel and the slot
 are idle and can be enabled again. A disable takes a few tens of ``pclk`` cycles.
 
@@ -384,9 +392,11 @@ Slot registers. ``cfg_addr[5:4]`` selects the slot and ``cfg_addr[3:0]`` the reg
    * - 4
      - ``STATUS``
      - RO
-     - Bit 0 enabled, bit 1 idle, bit 2 emitting, bit 3 late (the interpolator found no
-       filtered sample when it needed one), bit 4 overflow (a beat arrived at a full FIFO and
-       was dropped without a credit). Bits 3 and 4 are sticky until the next enable.
+     - Bit 0 enabled, bit 1 idle (the slot is disabled, has no pool request or read return
+       outstanding and has been disabled for at least 15 ``clk`` cycles, so it reads 0 while
+       the slot is enabled), bit 2 emitting, bit 3 late (the interpolator found no filtered
+       sample when it needed one), bit 4 overflow (a beat arrived at a full FIFO and was
+       dropped without a credit). Bits 3 and 4 are sticky until the next enable.
    * - 5
      - ``PAD_COUNT``
      - RO
@@ -400,8 +410,9 @@ Slot registers. ``cfg_addr[5:4]`` selects the slot and ``cfg_addr[3:0]`` the reg
      - RO
      - Beats discarded while looking for ``ts_sop``.
 
-Counters are 16 bits, saturating, and cleared by the slot's enable and by reset. The top
-writes ``MODE``, ``STEP`` and ``CHANNEL`` only while the slot is disabled.
+Registers 8 to 15 read as zero. Counters are 16 bits, saturating, and cleared by the slot's
+enable and by reset. The top writes ``MODE``, ``STEP`` and ``CHANNEL`` only while the slot is
+disabled.
 
 Resets
 ------
@@ -411,10 +422,11 @@ slots idle, credits outstanding zero, counters zero. The sender must drop its cr
 (see the integration notes). APB accesses during the core reset, and until its release has
 been synchronised to ``pclk``, end with ``pslverr`` and no effect. An APB access already
 waiting for the core when ``rst_n`` asserts ends with ``pslverr``. The first access after the
-release is served normally. Minimum length: 32 ``clk`` cycles, which covers the two-stage
-synchroniser, the four-stage reset pipeline to the partitions and the pool, and the
-synchronisation of the core's reset state to ``pclk`` (three ``pclk`` cycles, eight ``clk``
-cycles) with margin.
+release is served normally. Minimum length: 32 ``clk`` cycles and 4 ``pclk`` cycles, with
+both clocks running. The ``clk`` cycles cover the two-stage synchroniser and the four-stage
+reset pipeline to the partitions and the pool with margin. The ``pclk`` cycles are needed
+because the APB bridge takes up to three ``pclk`` cycles to see the reset and withdraw a
+pending request, which the core, once released, could otherwise take again.
 
 ``presetn`` alone. The APB bridge returns to idle and ``pready`` is low while ``presetn`` is
 asserted. The channels keep running and the core registers keep their values. A transfer
@@ -429,7 +441,10 @@ holds ``pready`` low until its synchronisers have refilled (three ``pclk`` cycle
 serves the access.
 
 Both together. The block is as after power-up once both have been released. The order of
-release is free.
+release is free. The bridge judges an access when it starts it, and after the release of
+``presetn`` it starts none until its synchronisers have refilled. So an access that begins
+during ``rst_n`` in that time is served normally if the core's release has reached ``pclk``
+when the bridge starts it.
 
 Where requests meet
 -------------------
@@ -449,7 +464,8 @@ Where requests meet
    * - Credit pulse and beat for one channel in one cycle
      - Both counted. The outstanding count gains one and loses one.
    * - APB access during ``rst_n``
-     - ``pslverr``, no effect.
+     - ``pslverr``, no effect, except for an access that begins just after ``presetn`` (see
+       Resets).
    * - ``rst_n`` during a pending APB access
      - The access ends with ``pslverr``. Its write is either fully applied before the reset
        or lost with the reset.
