@@ -1307,9 +1307,11 @@ asynchronous paths are bounded at 8.0 ns with ``set_max_delay``. In ``shift`` ``
 holds both resets inactive.
 
 What each reset alone does, and the minimum length of each, is specified in :doc:`interface`.
-The lengths come from the depths above. ``rst_n`` covers the two-stage synchroniser, the
-reset pipeline and the synchronisation of the core's reset state to ``pclk``. ``presetn``
-covers its synchroniser and the return of the four-phase handshake.
+The lengths come from the depths above. ``rst_n`` lasts at least 32 ``clk`` cycles, for the
+two-stage synchroniser and the reset pipeline, and at least 4 ``pclk`` cycles, for the APB
+bridge to see the core's reset state and withdraw a pending request before the released core
+could take it again. ``presetn`` covers its synchroniser and the return of the four-phase
+handshake.
 
 Scan
 ----
