@@ -350,6 +350,7 @@ ci-unit-top:
 ci-unit-chan_group:
 	mkdir -p build/rtl_group
 	$(MAKE) --no-print-directory -f tests/unit/chan_group/Makefile lint test
+	$(MAKE) --no-print-directory -f tests/mapper_labels/Makefile all
 
 ci-pool:
 	bash tests/pool/run.sh

@@ -75,12 +75,25 @@ Differential coding of the two MSBs, with I_(k-1) = Q_(k-1) = 0 at the enable::
     if A_k == B_k:  I_k = A_k xor I_(k-1);  Q_k = B_k xor Q_(k-1)
     else:           I_k = A_k xor Q_(k-1);  Q_k = B_k xor I_(k-1)
 
-The point (x, y) in the first quadrant comes from L. For even m, let h = q/2. Then
-x = 2 G(L >> h) + 1 and y = 2 G(L & (2^h - 1)) + 1, where G is the Gray-to-binary conversion.
-For m = 5 and 7 (cross constellations) the first quadrant holds the odd points x, y from 1 to
-5 (m = 5) or 1 to 11 (m = 7), without (5, 5) for m = 5 and without the four points with both
-x and y of 9 or more for m = 7. These points are listed with y ascending, then x ascending,
-and L selects entry G(L) of that list.
+The point (x, y) in the first quadrant comes from L, with the labels of figures 7 and 8 of
+ETSI EN 300 429 (the same as ITU-T J.83, Annex A); x lies on the I axis and y on the Q axis.
+
+- 16-, 64- and 256-QAM (even m): the bits of L alternate between the axes. The first bit is
+  the most significant bit of the Q level, the second that of the I level, the third the next
+  Q bit, and so on. Each axis is Gray coded: x = 2 G(I bits) + 1 and y = 2 G(Q bits) + 1,
+  where G is the Gray-to-binary conversion. For example, 64-QAM L = 0100 gives I bits 10 and
+  Q bits 00, so (x, y) = (7, 1).
+- 32- and 128-QAM (cross constellations): L selects the point from this table.
+
+  ======= ===== ============================================================================
+  order   L     (x, y)
+  ======= ===== ============================================================================
+  32-QAM  0-7   (1,1) (3,1) (3,5) (5,1) (1,3) (3,3) (1,5) (5,3)
+  128-QAM 0-7   (1,1) (3,1) (1,3) (3,3) (7,1) (5,1) (7,3) (5,3)
+  128-QAM 8-15  (7,9) (5,9) (7,11) (5,11) (9,1) (11,1) (9,3) (11,3)
+  128-QAM 16-23 (1,7) (3,7) (1,5) (3,5) (7,7) (5,7) (7,5) (5,5)
+  128-QAM 24-31 (1,9) (3,9) (1,11) (3,11) (9,7) (11,7) (9,5) (11,5)
+  ======= ===== ============================================================================
 
 The quadrant follows I_k Q_k: 00 gives (x, y), 10 gives (-y, x), 11 gives (-x, -y) and 01
 gives (y, -x). The symbol is then scaled by a shift of 2 (16-QAM), 1 (32- and 64-QAM) or 0

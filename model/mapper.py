@@ -19,28 +19,34 @@ def gray_to_binary(value):
     return result
 
 
-def cross_points(bits):
-    """First-quadrant points of the 32- and 128-QAM cross constellations, y ascending, then x."""
-    limit = 5 if bits == 5 else 11
-    points = []
-    for y in range(1, limit + 1, 2):
-        for x in range(1, limit + 1, 2):
-            if bits == 5 and (x, y) == (5, 5):
-                continue
-            if bits == 7 and x >= 9 and y >= 9:
-                continue
-            points.append((x, y))
-    return points
+# First-quadrant labels of the cross constellations, (x, y) for L = 0, 1, 2, ..., as in the
+# figures of ETSI EN 300 429, clause 4.6 (ITU-T J.83, Annex A)
+CROSS_LABELS = {
+    5: ((1, 1), (3, 1), (3, 5), (5, 1), (1, 3), (3, 3), (1, 5), (5, 3)),
+    7: ((1, 1), (3, 1), (1, 3), (3, 3), (7, 1), (5, 1), (7, 3), (5, 3),
+        (7, 9), (5, 9), (7, 11), (5, 11), (9, 1), (11, 1), (9, 3), (11, 3),
+        (1, 7), (3, 7), (1, 5), (3, 5), (7, 7), (5, 7), (7, 5), (5, 5),
+        (1, 9), (3, 9), (1, 11), (3, 11), (9, 7), (11, 7), (9, 5), (11, 5)),
+}
 
 
 def first_quadrant(order, low_bits):
+    """First-quadrant point (x, y) of the q = m - 2 low bits L of a symbol.
+
+    Square constellations: the bits of L alternate between the axes, the first (most
+    significant) being the most significant bit of the Q level and the second that of the I
+    level; each axis is Gray coded. Cross constellations: the table above.
+    """
     bits = BITS[order]
+    q = bits - 2
     if bits % 2 == 0:
-        half = (bits - 2) // 2
-        x = 2 * gray_to_binary(low_bits >> half) + 1
-        y = 2 * gray_to_binary(low_bits & ((1 << half) - 1)) + 1
-        return x, y
-    return cross_points(bits)[gray_to_binary(low_bits)]
+        level_i = 0
+        level_q = 0
+        for k in range(q - 1, -1, -2):
+            level_q = level_q << 1 | (low_bits >> k & 1)
+            level_i = level_i << 1 | (low_bits >> (k - 1) & 1)
+        return 2 * gray_to_binary(level_i) + 1, 2 * gray_to_binary(level_q) + 1
+    return CROSS_LABELS[bits][low_bits]
 
 
 def rotate(point, quadrant):

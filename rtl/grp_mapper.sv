@@ -42,15 +42,6 @@ module grp_mapper
     return value;
   endfunction
 
-  function automatic logic [4:0] gray_to_binary5(input logic [4:0] gray);
-    logic [4:0] value;
-    value[4] = gray[4];
-    for (int k = 3; k >= 0; k--) begin
-      value[k] = value[k+1] ^ gray[k];
-    end
-    return value;
-  endfunction
-
   logic [NUM_SLOTS-1:0][6:0] buffer;
   logic [NUM_SLOTS-1:0][2:0] buffer_count;
   logic [NUM_SLOTS-1:0]      previous_i;
@@ -136,7 +127,6 @@ module grp_mapper
   logic       next_q;
   logic [3:0] point_x;
   logic [3:0] point_y;
-  logic [4:0] cross_index;
   logic [2:0] level_x;
   logic [2:0] level_y;
 
@@ -162,84 +152,78 @@ module grp_mapper
     end
   end
 
-  // Gray-coded levels of the square constellations, 64-QAM in the low two bits
+  // Square constellations: the low bits alternate between the axes, the first being the most
+  // significant bit of the Q level and the second that of the I level; each level is Gray coded
   always_comb begin
     if (tuple_order == QAM64) begin
-      level_x = gray_to_binary3({1'b0, low[3:2]});
-      level_y = gray_to_binary3({1'b0, low[1:0]});
+      level_x = gray_to_binary3({1'b0, low[2], low[0]});
+      level_y = gray_to_binary3({1'b0, low[3], low[1]});
     end else begin
-      level_x = gray_to_binary3(low[5:3]);
-      level_y = gray_to_binary3(low[2:0]);
+      level_x = gray_to_binary3({low[4], low[2], low[0]});
+      level_y = gray_to_binary3({low[5], low[3], low[1]});
     end
   end
 
-  always_comb begin
-    if (tuple_order == QAM128) begin
-      cross_index = gray_to_binary5(low[4:0]);
-    end else begin
-      cross_index = {2'd0, gray_to_binary3(low[2:0])};
-    end
-  end
-
-  // Cross constellations: odd points y ascending, then x, without the corners
+  // First-quadrant labels, (x, y) for each value of the low bits; the cross constellations'
+  // tables are those of ETSI EN 300 429, clause 4.6 (ITU-T J.83, Annex A)
   always_comb begin
     point_x = 4'd1;
     point_y = 4'd1;
     case (tuple_order)
       QAM16: begin
-        point_x = {2'd0, low[1], 1'b1};
-        point_y = {2'd0, low[0], 1'b1};
+        point_x = {2'd0, low[0], 1'b1};
+        point_y = {2'd0, low[1], 1'b1};
       end
       QAM64: begin
         point_x = {1'b0, level_x[1:0], 1'b1};
         point_y = {1'b0, level_y[1:0], 1'b1};
       end
       QAM32: begin
-        case (cross_index[2:0])
-          3'd0:    {point_x, point_y} = {4'd1, 4'd1};
-          3'd1:    {point_x, point_y} = {4'd3, 4'd1};
-          3'd2:    {point_x, point_y} = {4'd5, 4'd1};
-          3'd3:    {point_x, point_y} = {4'd1, 4'd3};
-          3'd4:    {point_x, point_y} = {4'd3, 4'd3};
-          3'd5:    {point_x, point_y} = {4'd5, 4'd3};
-          3'd6:    {point_x, point_y} = {4'd1, 4'd5};
-          default: {point_x, point_y} = {4'd3, 4'd5};
+        case (low[2:0])
+          3'd0:    {point_x, point_y} = {4'd1,  4'd1};
+          3'd1:    {point_x, point_y} = {4'd3,  4'd1};
+          3'd2:    {point_x, point_y} = {4'd3,  4'd5};
+          3'd3:    {point_x, point_y} = {4'd5,  4'd1};
+          3'd4:    {point_x, point_y} = {4'd1,  4'd3};
+          3'd5:    {point_x, point_y} = {4'd3,  4'd3};
+          3'd6:    {point_x, point_y} = {4'd1,  4'd5};
+          default: {point_x, point_y} = {4'd5,  4'd3};
         endcase
       end
       QAM128: begin
-        case (cross_index)
+        case (low[4:0])
           5'd0:    {point_x, point_y} = {4'd1,  4'd1};
           5'd1:    {point_x, point_y} = {4'd3,  4'd1};
-          5'd2:    {point_x, point_y} = {4'd5,  4'd1};
-          5'd3:    {point_x, point_y} = {4'd7,  4'd1};
-          5'd4:    {point_x, point_y} = {4'd9,  4'd1};
-          5'd5:    {point_x, point_y} = {4'd11, 4'd1};
-          5'd6:    {point_x, point_y} = {4'd1,  4'd3};
-          5'd7:    {point_x, point_y} = {4'd3,  4'd3};
-          5'd8:    {point_x, point_y} = {4'd5,  4'd3};
-          5'd9:    {point_x, point_y} = {4'd7,  4'd3};
-          5'd10:   {point_x, point_y} = {4'd9,  4'd3};
-          5'd11:   {point_x, point_y} = {4'd11, 4'd3};
-          5'd12:   {point_x, point_y} = {4'd1,  4'd5};
-          5'd13:   {point_x, point_y} = {4'd3,  4'd5};
-          5'd14:   {point_x, point_y} = {4'd5,  4'd5};
-          5'd15:   {point_x, point_y} = {4'd7,  4'd5};
-          5'd16:   {point_x, point_y} = {4'd9,  4'd5};
-          5'd17:   {point_x, point_y} = {4'd11, 4'd5};
-          5'd18:   {point_x, point_y} = {4'd1,  4'd7};
-          5'd19:   {point_x, point_y} = {4'd3,  4'd7};
-          5'd20:   {point_x, point_y} = {4'd5,  4'd7};
-          5'd21:   {point_x, point_y} = {4'd7,  4'd7};
-          5'd22:   {point_x, point_y} = {4'd9,  4'd7};
-          5'd23:   {point_x, point_y} = {4'd11, 4'd7};
+          5'd2:    {point_x, point_y} = {4'd1,  4'd3};
+          5'd3:    {point_x, point_y} = {4'd3,  4'd3};
+          5'd4:    {point_x, point_y} = {4'd7,  4'd1};
+          5'd5:    {point_x, point_y} = {4'd5,  4'd1};
+          5'd6:    {point_x, point_y} = {4'd7,  4'd3};
+          5'd7:    {point_x, point_y} = {4'd5,  4'd3};
+          5'd8:    {point_x, point_y} = {4'd7,  4'd9};
+          5'd9:    {point_x, point_y} = {4'd5,  4'd9};
+          5'd10:   {point_x, point_y} = {4'd7,  4'd11};
+          5'd11:   {point_x, point_y} = {4'd5,  4'd11};
+          5'd12:   {point_x, point_y} = {4'd9,  4'd1};
+          5'd13:   {point_x, point_y} = {4'd11, 4'd1};
+          5'd14:   {point_x, point_y} = {4'd9,  4'd3};
+          5'd15:   {point_x, point_y} = {4'd11, 4'd3};
+          5'd16:   {point_x, point_y} = {4'd1,  4'd7};
+          5'd17:   {point_x, point_y} = {4'd3,  4'd7};
+          5'd18:   {point_x, point_y} = {4'd1,  4'd5};
+          5'd19:   {point_x, point_y} = {4'd3,  4'd5};
+          5'd20:   {point_x, point_y} = {4'd7,  4'd7};
+          5'd21:   {point_x, point_y} = {4'd5,  4'd7};
+          5'd22:   {point_x, point_y} = {4'd7,  4'd5};
+          5'd23:   {point_x, point_y} = {4'd5,  4'd5};
           5'd24:   {point_x, point_y} = {4'd1,  4'd9};
           5'd25:   {point_x, point_y} = {4'd3,  4'd9};
-          5'd26:   {point_x, point_y} = {4'd5,  4'd9};
-          5'd27:   {point_x, point_y} = {4'd7,  4'd9};
-          5'd28:   {point_x, point_y} = {4'd1,  4'd11};
-          5'd29:   {point_x, point_y} = {4'd3,  4'd11};
-          5'd30:   {point_x, point_y} = {4'd5,  4'd11};
-          default: {point_x, point_y} = {4'd7,  4'd11};
+          5'd26:   {point_x, point_y} = {4'd1,  4'd11};
+          5'd27:   {point_x, point_y} = {4'd3,  4'd11};
+          5'd28:   {point_x, point_y} = {4'd9,  4'd7};
+          5'd29:   {point_x, point_y} = {4'd11, 4'd7};
+          5'd30:   {point_x, point_y} = {4'd9,  4'd5};
+          default: {point_x, point_y} = {4'd11, 4'd5};
         endcase
       end
       default: begin
