@@ -368,7 +368,7 @@ ci-signoff-snowbell:
 	signoff run signoff/snowbell.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/snowbell.ci
 
 ci-signoff-chan_group:
-	signoff run signoff/chan_group.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/chan_group.ci
+	signoff run signoff/chan_group.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/chan_group.ci
 
 # Whole build and sign-off
 # Every level from RTL to GDS, the partition's views from its final database, then the sign-off

@@ -179,9 +179,9 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
 
     make            # both levels through placement, with reports
     make figures    # the layout pictures
-    make ci         # the test command: model, unit tests, pool test, four-state reset simulation,
-                    # bench, coverage and mutants through signoff, the partition through global
-                    # placement and the floorplan checks
+    make ci         # the test command: model, unit tests, label checks, pool test, four-state
+                    # reset simulation, bench, coverage and mutants of both levels through
+                    # signoff, the partition through global placement and the floorplan checks
     make signoff    # every level from RTL to GDS, the signoff command at both levels, the
                     # project's own checks and the hand-off package (hours; outside CI)
     make handoff    # the package for chip integration in build/handoff/: GDS, LEF, Liberty and
