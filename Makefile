@@ -47,26 +47,50 @@ CHAN_GROUP_VIEWS := $(CHAN_GROUP_RESULTS)/chan_group_slow.lib $(CHAN_GROUP_RESUL
   $(CHAN_GROUP_RESULTS)/chan_group_typ.lib
 chan_group-views: $(CHAN_GROUP_VIEWS)
 
-# One corner a session, see flow/chan_group/abstract.tcl. VIEW_SOURCE is the stage that the views
-# are written from: 6_final for hand-off and sign-off, 3_place or 4_cts to start the top early.
+# One corner a session. VIEW_SOURCE is the stage that the views are written from: 6_final for
+# hand-off and sign-off, 3_place or 4_cts to start the top early. From 6_final each corner's view
+# is written from sign-off's netlist and parasitics of that corner (flow/common/timing_view.tcl),
+# and the abstract from the database (flow/chan_group/abstract.tcl); from an earlier stage both
+# come from the database with estimated parasitics.
 VIEW_SOURCE ?= 6_final
+CHAN_GROUP_PARASITICS := build/signoff/chan_group.parasitics
+CHAN_GROUP_SIGNOFF_NETLIST := $(CHAN_GROUP_PARASITICS)/layout/final.v
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C))).lib
+BANK_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m55C))).lib
+
+# Sign-off's netlist and parasitics of the routed, filled partition
+$(CHAN_GROUP_SIGNOFF_NETLIST): $(CHAN_GROUP_RESULTS)/6_final.odb $(CHAN_GROUP_RESULTS)/6_final_filled.gds
+	signoff run signoff/chan_group.toml --only parasitics -j 4 --out $(CHAN_GROUP_PARASITICS)
+	test -s $@
+
 $(CHAN_GROUP_RESULTS)/chan_group_%.lib: $(CHAN_GROUP_RESULTS)/$(VIEW_SOURCE).odb flow/chan_group/abstract.tcl flow/common/antenna_lef.tcl \
-    constraints/chan_group/chan_group.sdc
+    flow/common/timing_view.tcl constraints/chan_group/chan_group.sdc $(if $(filter 6_final,$(VIEW_SOURCE)),$(CHAN_GROUP_SIGNOFF_NETLIST))
 	mkdir -p $(CHAN_GROUP_LOGS)
+ifeq ($(VIEW_SOURCE),6_final)
+	VIEW_CORNER=$* VIEW_TOP=chan_group VIEW_LIBS="$(call STDCELL_LIB,$*)" VIEW_NETLIST=$(CHAN_GROUP_SIGNOFF_NETLIST) \
+	  VIEW_SPEF_DIR=$(CHAN_GROUP_PARASITICS)/parasitics VIEW_SDC=constraints/chan_group/flow.sdc VIEW_ABSTRACT=1 \
+	  VIEW_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit flow/common/timing_view.tcl \
+	  > $(CHAN_GROUP_LOGS)/timing_view_$*.log 2>&1 || (tail -n 20 $(CHAN_GROUP_LOGS)/timing_view_$*.log; exit 1)
+	grep '^timing view:' $(CHAN_GROUP_LOGS)/timing_view_$*.log
+	if [ $* = slow ]; then \
+	  VIEW_CORNER=$* VIEW_TIMING=0 VIEW_SOURCE=$(VIEW_SOURCE) RESULTS_DIR=$(CHAN_GROUP_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) flow/chan_group/abstract.tcl > $(CHAN_GROUP_LOGS)/abstract_$*.log 2>&1 \
+	    || (tail -n 20 $(CHAN_GROUP_LOGS)/abstract_$*.log; exit 1); \
+	fi
+else
 	VIEW_CORNER=$* VIEW_SOURCE=$(VIEW_SOURCE) RESULTS_DIR=$(CHAN_GROUP_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) flow/chan_group/abstract.tcl > $(CHAN_GROUP_LOGS)/abstract_$*.log 2>&1 \
 	  || (tail -n 20 $(CHAN_GROUP_LOGS)/abstract_$*.log; exit 1)
+endif
 
 # Mean clock insertion delay behind the partition's clk pin at the slow corner, which the top's
 # clock balance adds to its own arrival at each copy's pin. It is read on sign-off's extraction,
 # which at the slow corner gives the partition's tree about a quarter more delay than the flow's.
 CHAN_GROUP_LATENCY := $(CHAN_GROUP_RESULTS)/chan_group_slow.latency
-CHAN_GROUP_PARASITICS := build/signoff/chan_group.parasitics
 chan_group-latency: $(CHAN_GROUP_LATENCY)
 
-$(CHAN_GROUP_LATENCY): $(CHAN_GROUP_RESULTS)/6_final.odb flow/chan_group/latency.tcl constraints/chan_group/flow.sdc
-	signoff run signoff/chan_group.toml --only parasitics -j 4 --out $(CHAN_GROUP_PARASITICS)
-	LATENCY_NETLIST=$(CHAN_GROUP_PARASITICS)/layout/final.v \
+$(CHAN_GROUP_LATENCY): $(CHAN_GROUP_SIGNOFF_NETLIST) flow/chan_group/latency.tcl constraints/chan_group/flow.sdc
+	LATENCY_NETLIST=$(CHAN_GROUP_SIGNOFF_NETLIST) \
 	  LATENCY_SPEF=$(CHAN_GROUP_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 	  LATENCY_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit flow/chan_group/latency.tcl \
 	  > $(CHAN_GROUP_LOGS)/latency.log 2>&1 || (tail -n 20 $(CHAN_GROUP_LOGS)/latency.log; exit 1)
@@ -449,11 +473,28 @@ SNOWBELL_VIEWS := $(SNOWBELL_RESULTS)/snowbell_slow.lib $(SNOWBELL_RESULTS)/snow
 .PHONY: routed-figures handoff clock-report power-breakdown snowbell-views fill chan_group-fill snowbell-fill
 snowbell-views: $(SNOWBELL_VIEWS)
 
-$(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_RESULTS)/6_final.odb flow/snowbell/views.tcl flow/common/antenna_lef.tcl \
-    constraints/snowbell/snowbell.sdc
-	VIEW_CORNER=$* RESULTS_DIR=$(SNOWBELL_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
-	  $(OPENROAD) flow/snowbell/views.tcl > $(SNOWBELL_LOGS)/views_$*.log 2>&1 \
-	  || (tail -n 20 $(SNOWBELL_LOGS)/views_$*.log; exit 1)
+# Each corner's view from sign-off's netlist and parasitics of that corner, one corner a session
+# (flow/common/timing_view.tcl), and the abstract from the database
+SNOWBELL_PARASITICS := build/signoff/snowbell.parasitics
+SNOWBELL_SIGNOFF_NETLIST := $(SNOWBELL_PARASITICS)/layout/final.v
+
+$(SNOWBELL_SIGNOFF_NETLIST): $(SNOWBELL_RESULTS)/6_final.odb $(SNOWBELL_RESULTS)/6_final_filled.gds $(CHAN_GROUP_VIEWS)
+	signoff run signoff/snowbell.toml --only parasitics -j $(SIGNOFF_CORES) --out $(SNOWBELL_PARASITICS)
+	test -s $@
+
+$(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_SIGNOFF_NETLIST) flow/snowbell/views.tcl flow/common/antenna_lef.tcl \
+    flow/common/timing_view.tcl constraints/snowbell/snowbell.sdc
+	VIEW_CORNER=$* VIEW_TOP=snowbell VIEW_NETLIST=$(SNOWBELL_SIGNOFF_NETLIST) \
+	  VIEW_LIBS="$(call STDCELL_LIB,$*) $(call BANK_LIB,$*) $(CHAN_GROUP_RESULTS)/chan_group_$*.lib" \
+	  VIEW_SPEF_DIR=$(SNOWBELL_PARASITICS)/parasitics VIEW_SDC=constraints/snowbell/func.sdc VIEW_ABSTRACT=0 \
+	  VIEW_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit flow/common/timing_view.tcl \
+	  > $(SNOWBELL_LOGS)/timing_view_$*.log 2>&1 || (tail -n 20 $(SNOWBELL_LOGS)/timing_view_$*.log; exit 1)
+	grep '^timing view:' $(SNOWBELL_LOGS)/timing_view_$*.log
+	if [ $* = slow ]; then \
+	  RESULTS_DIR=$(SNOWBELL_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
+	    $(OPENROAD) flow/snowbell/views.tcl > $(SNOWBELL_LOGS)/views_$*.log 2>&1 \
+	    || (tail -n 20 $(SNOWBELL_LOGS)/views_$*.log; exit 1); \
+	fi
 
 # Clock reports of both levels at every corner and mode, from their sign-off runs' netlists and
 # parasitics

@@ -536,7 +536,8 @@ size and SHA-256 of every file, the commit it was built from and each level's si
      - Abstract with pins and obstructions, with antenna figures on every signal pin
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - Timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
+     - Timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C, each written
+       from the final netlist and the SPEF of its own corner
    * - Netlist
      - ``LEVEL.v``
      - The final layout's netlist, diodes included, with the names that the SPEF files use
@@ -565,10 +566,12 @@ size and SHA-256 of every file, the commit it was built from and each level's si
      - Each level's sign-off run and the figures that it recorded
 
 Each SPEF goes with the Liberty of the same corner, the partition's and the kit's. The kit has
-one set of extraction rules, and sign-off scales the extraction to each corner, so the three
-SPEF files differ only in their values. The partition's Liberty views already hold its own
-parasitics, so the chip reads a partition's SPEF only when it times the partition flat, under
-the instance's path as ``make flat-timing`` does.
+one set of extraction rules, and sign-off scales the extraction to each corner (maximum RC at
+slow, minimum RC at fast), so the three SPEF files differ only in their values. Each level's
+Liberty view of a corner is written from that corner's SPEF, in a session of its own, so its
+arcs hold the parasitics that sign-off timed there. The partition's Liberty views already hold
+its own parasitics, so the chip reads a partition's SPEF only when it times the partition flat,
+under the instance's path as ``make flat-timing`` does.
 
 The SDC files source nothing. Every port budget is a number against a reference pin, the
 register whose clock arrival is nearest the mean at the level's registers, so the budget moves

@@ -1,9 +1,12 @@
 # Timing view and abstract of chan_group, one corner a session
 
 # With several corners loaded, write_timing_model gives the fast view the slow clock-to-output,
-# which hides hold misses at the top, so each corner gets its own session.
+# which hides hold misses at the top, so each corner gets its own session. With VIEW_TIMING = 0
+# the session writes the abstract alone: the final views come from sign-off's netlist and each
+# corner's parasitics (flow/common/timing_view.tcl).
 set corner $::env(VIEW_CORNER)
 set results $::env(RESULTS_DIR)
+set timing [expr {![info exists ::env(VIEW_TIMING)] || $::env(VIEW_TIMING)}]
 set libraries [dict create \
   slow sg13g2_stdcell_slow_1p08V_125C.lib \
   fast sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -11,27 +14,26 @@ set libraries [dict create \
 
 set source $::env(VIEW_SOURCE)
 read_db $results/$source.odb
-read_liberty $::env(PLATFORM_DIR)/lib/[dict get $libraries $corner]
-
-# Constraints without drivers
-# From the tree on, the clock is propagated, so every arc carries the partition's insertion delay.
-set abstract_view 1
-if {$source ne "3_place"} {
-  set ::clock_tree_built 1
+if {$timing && $source eq "6_final"} {
+  error "abstract: the final views come from sign-off's parasitics (flow/common/timing_view.tcl), not from this session"
 }
-read_sdc constraints/chan_group/flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {$timing} {
+  read_liberty $::env(PLATFORM_DIR)/lib/[dict get $libraries $corner]
 
-# Parasitics
-# The kit has one set of extraction rules, so every corner's view reads the same extraction.
-if {$source eq "6_final"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
+  # Constraints without drivers
+  # From the tree on, the clock is propagated, so every arc carries the partition's insertion
+  # delay.
+  set abstract_view 1
+  if {$source ne "3_place"} {
+    set ::clock_tree_built 1
+  }
+  read_sdc constraints/chan_group/flow.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
-}
-report_clock_min_period
+  report_clock_min_period
 
-write_timing_model -library_name chan_group_$corner -cell_name chan_group $results/chan_group_$corner.lib
+  write_timing_model -library_name chan_group_$corner -cell_name chan_group $results/chan_group_$corner.lib
+}
 if {$corner ne "slow"} {
   exit
 }
