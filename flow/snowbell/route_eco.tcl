@@ -260,7 +260,10 @@ if {[fanout_misses] > 0} {
 if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
-if {$worst_hold < $::env(ECO_HOLD_MARGIN)} {
+# After the clock balance the hold repair always runs, on the same estimates that it repairs on:
+# the figure above times the balance's new nets without wires, and in release 1.3 it showed no
+# hold miss while bank 4's clock pin, moved 0.127 ns later, left its mask input +0.005 ns
+if {$worst_hold < $::env(ECO_HOLD_MARGIN) || $::clock_eco_changed} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
