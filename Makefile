@@ -486,7 +486,7 @@ $(SNOWBELL_RESULTS)/snowbell_%.lib: $(SNOWBELL_SIGNOFF_NETLIST) flow/snowbell/vi
     flow/common/timing_view.tcl constraints/snowbell/snowbell.sdc
 	VIEW_CORNER=$* VIEW_TOP=snowbell VIEW_NETLIST=$(SNOWBELL_SIGNOFF_NETLIST) \
 	  VIEW_LIBS="$(call STDCELL_LIB,$*) $(call BANK_LIB,$*) $(CHAN_GROUP_RESULTS)/chan_group_$*.lib" \
-	  VIEW_SPEF_DIR=$(SNOWBELL_PARASITICS)/parasitics VIEW_SDC=constraints/snowbell/func.sdc VIEW_ABSTRACT=0 \
+	  VIEW_SPEF_DIR=$(SNOWBELL_PARASITICS)/parasitics VIEW_SDC=constraints/snowbell/func.sdc VIEW_ABSTRACT=1 \
 	  VIEW_OUTPUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit flow/common/timing_view.tcl \
 	  > $(SNOWBELL_LOGS)/timing_view_$*.log 2>&1 || (tail -n 20 $(SNOWBELL_LOGS)/timing_view_$*.log; exit 1)
 	grep '^timing view:' $(SNOWBELL_LOGS)/timing_view_$*.log

@@ -28,7 +28,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off views are written without drivers, because write_timing_model would count the
+# clock ports' driver into every arc.
+if {![info exists abstract_view] || !$abstract_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 set core_clock [at_mean_arrival clk]
