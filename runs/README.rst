@@ -658,6 +658,7 @@ routing in about 15 minutes more, with the configuration of run (b) of `chan_gro
 The records `flow_checks <flow_checks.rst>`_ and `partition_grid <partition_grid.rst>`_ cover
 faults that the flow's own checks found on the way, and how they were fixed.
 `chan_group_fill`_ gives the partition's density rules on its filled GDS.
+`top_survivors <top_survivors.rst>`_ works through the top's surviving mutants.
 `rtl_freeze <rtl_freeze.rst>`_ declares the RTL freeze with the measured areas and outline. Sign-off
 runs with ``--record`` add their figures to ``signoff.csv``. The partition's sign-off rows give
 sign-off's utilization (cell area after routing over core area), not the floorplan's. The top's

@@ -53,7 +53,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | 12 samples every 8 cycles | `bench_tx_samples_per_8_cycles` = 12 (every sample equal to the model's) | `signoff run --only lock,design,bench`, both levels | met |
 | Bench on the RTL | 12 of 12 runs pass at the top (16 of 16 items of sign-off's bench check); the four reset runs also pass from three random starts (`make ci-bench`) | CI | met |
 | Coverage 90% of lines and branches | passes at both levels | CI, `chan_group_signoff_sixth` | met |
-| Mutants | top: 28 of 30 over all modules, 19 of 20 in control logic; partition: 27 of 30 and 19 of 20 by its own bench, its design bench, alone (so also at a release) | CI, `partition_bench` | met |
+| Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition: 27 of 30 and 19 of 20 by its own bench, its design bench, alone (so also at a release) | CI, `top_survivors`, `partition_bench` | met |
 | Partition sign-off | `SIGNOFF PASS`, 28 checks: setup +0.246 ns (slow), hold +0.102 ns, both modes, DRC, LVS, antenna, IR 0.07%, equivalence, gatesim 18 of 18, clocks, 28.3 mW | `make signoff` in release 1.3 (recorded) | met |
 | Partition outline | 1125.12 x 967.68 um (1,088,756 um2, goal at most 1,107,000), 57.98% | `flow/common/outline.py`, run i | met |
 | Top outline | 3175.20 x 1984.50 um (6,301,184 um2, goal at most 6,360,000) at 1.600, 52.65% as placed | `scripts/check_floorplan.py` on placement e | met |
@@ -110,7 +110,10 @@ Figures name their run; `runs/README.rst` has the table of runs.
 - **Partition mutant survivors.** The partition's own bench is its design bench, with the top
   bench as its extra bench, since an extra bench does not count at a release. The survivors (the
   RRC's negative saturation, the pad counter's saturation, the arrival count and the FIFO flush)
-  are shown unreachable in `runs/partition_bench.rst`.
+  are shown unreachable in `runs/partition_bench.rst`. The top's four survivors are worked
+  through in `runs/top_survivors.rst`. Two are shown unreachable from the RTL, the bank
+  arbiter's priority after an idle cycle is not seen at the top's ports in any run but is not
+  proved, and the lockup latch that never opens is caught only by the four-state simulation.
 - **The plan's bank power.** TopMetal1 straps over only the 39 um strip at a turned bank's pin
   edge would leave `VDDARRAY!` unconnected, so the straps run over each whole bank column
   (`doc/design_review.rst`, row 26). Their via stacks leave about 42% of Metal5 clear across a
