@@ -30,6 +30,7 @@ module pool_tb;
   int          reads_done [NUM_GROUPS];
   int          latency_min [NUM_GROUPS];
   int          latency_max [NUM_GROUPS];
+  int          last_latency [NUM_GROUPS];
   longint      last_read_cycle [NUM_GROUPS];
 
   initial begin
@@ -79,6 +80,7 @@ module pool_tb;
           issued = read_cycle[p].pop_front();
           want = read_expect[p].pop_front();
           latency = int'(cycle - issued);
+          last_latency[p] = latency;
           latency_min[p] = latency < latency_min[p] ? latency : latency_min[p];
           latency_max[p] = latency > latency_max[p] ? latency : latency_max[p];
           reads_done[p]++;
@@ -159,6 +161,8 @@ module pool_tb;
     int opposite_met;
     int order_reads;
     int waited;
+    int arbitration;
+    int arbitration_met;
     for (int p = 0; p < NUM_GROUPS; p++) begin
       credits[p] = POOL_CREDITS;
       reads_done[p] = 0;
@@ -324,14 +328,125 @@ module pool_tb;
       fail("no read waited, so there was no contention");
     end
 
-    if (errors == 0 && pairs == NUM_GROUPS * NUM_BANKS && opposite_met == opposite) begin
+    // Round robin on every bank: one partition served alone, the bank idle for 0, 1 or 6 cycles,
+    // then two to four partitions on it at once. The search starts at the partition after the
+    // one served last, however long ago, so the first requester from there reads in the round
+    // trip and each next one a cycle later.
+    arbitration = 0;
+    arbitration_met = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int idle_cycles [3];
+      int met;
+      int cases;
+      idle_cycles = '{0, 1, 6};
+      met = 0;
+      cases = 0;
+      for (int p = 0; p < NUM_GROUPS; p++) begin
+        logic [11:0] addr;
+        addr = 12'((bank << 9) | (480 + p));
+        request(p, 1'b1, addr, 4'hF, pattern(p, addr), '0);
+      end
+      drain();
+
+      for (int served = 0; served < NUM_GROUPS; served++) begin
+        foreach (idle_cycles[i]) begin
+          for (int asking = 0; asking < 2 ** NUM_GROUPS; asking++) begin
+            logic [11:0] served_addr;
+            int done [NUM_GROUPS];
+            int order [$];
+            int errors_before;
+            string seen;
+            string want;
+            int rank;
+            if ($countones(asking) < 2) begin
+              continue;
+            end
+            for (int p = 0; p < NUM_GROUPS; p++) begin
+              done[p] = reads_done[p];
+            end
+            errors_before = errors;
+
+            served_addr = 12'((bank << 9) | (480 + served));
+            request(served, 1'b1, served_addr, 4'hF, pattern(served, served_addr), '0);
+            repeat (idle_cycles[i]) begin
+              @(posedge clk);
+              #1.0;
+            end
+            for (int p = 0; p < NUM_GROUPS; p++) begin
+              if (asking[p]) begin
+                automatic int q = p;
+                automatic logic [11:0] addr = 12'((bank << 9) | (480 + p));
+                fork
+                  request(q, 1'b0, addr, 4'h0, 32'h0, pattern(q, addr));
+                join_none
+              end
+            end
+            wait fork;
+            drain();
+
+            // Served order as seen, sorted by read latency
+            order.delete();
+            for (int p = 0; p < NUM_GROUPS; p++) begin
+              if (asking[p] && reads_done[p] == done[p] + 1) begin
+                order.push_back(p);
+              end
+            end
+            order.sort() with (last_latency[item]);
+            seen = "";
+            foreach (order[k]) begin
+              seen = $sformatf("%s %0d (%0d cycles)", seen, order[k], last_latency[order[k]]);
+            end
+
+            want = "";
+            rank = 0;
+            for (int step = 1; step <= NUM_GROUPS; step++) begin
+              int p;
+              p = (served + step) % NUM_GROUPS;
+              if (asking[p]) begin
+                want = $sformatf("%s %0d (%0d cycles)", want, p, ROUND_TRIP + rank);
+                if (reads_done[p] != done[p] + 1) begin
+                  read_cycle[p].delete();
+                  read_expect[p].delete();
+                end
+                rank++;
+              end
+            end
+            if (seen != want) begin
+              string asked;
+              string unit;
+              unit = idle_cycles[i] == 1 ? "cycle" : "cycles";
+              asked = "";
+              for (int p = 0; p < NUM_GROUPS; p++) begin
+                if (asking[p]) begin
+                  asked = $sformatf("%s %0d", asked, p);
+                end
+              end
+              fail($sformatf("bank %0d idle %0d %s after group %0d, groups%s at once: ",
+                             bank, idle_cycles[i], unit, served, asked,
+                             "read order%s, expected%s", seen, want));
+            end else if (errors == errors_before) begin
+              met++;
+            end
+            cases++;
+          end
+        end
+      end
+      arbitration += cases;
+      arbitration_met += met;
+      $display("ARBITRATION bank %0d: %0d of %0d cases in round-robin order", bank, met, cases);
+    end
+
+    if (errors == 0 && pairs == NUM_GROUPS * NUM_BANKS && opposite_met == opposite
+        && arbitration_met == arbitration && arbitration != 0) begin
       $display("POOL PASS: %0d partition-bank pairs at %0d cycles, ", pairs, ROUND_TRIP,
                "%0d opposite-column read pairs at %0d cycles, ", opposite_met, ROUND_TRIP,
-               "%0d contended reads in order", order_reads);
+               "%0d contended reads in order, ", order_reads,
+               "%0d arbitration cases in round-robin order", arbitration_met);
     end else begin
       $display("POOL FAIL: %0d errors, %0d of %0d pairs and ", errors, pairs,
-               NUM_GROUPS * NUM_BANKS, "%0d of %0d opposite-column read pairs at %0d cycles",
-               opposite_met, opposite, ROUND_TRIP);
+               NUM_GROUPS * NUM_BANKS, "%0d of %0d opposite-column read pairs at %0d cycles, ",
+               opposite_met, opposite, ROUND_TRIP,
+               "%0d of %0d arbitration cases in round-robin order", arbitration_met, arbitration);
     end
     $finish;
   end
