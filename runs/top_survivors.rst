@@ -151,19 +151,22 @@ which waits for the slot's last read (``grp_mem_port.sv:233``) but also for a dr
 ports. This is an argument, not a proof.
 
 The arbitration rule itself is specified (Snowbell-QAM interface, Where requests meet: the
-search starts at the partition after the last one served, however long ago), but nothing checks
-it. The pool's unit test passes on the mutant copy::
+search starts at the partition after the last one served, however long ago). The pool's unit
+test of commit 42a11c3 passed on the mutant copy::
 
   POOL_RTL=build/survivors/scratch/rtl_m101/bank_pool.sv POOL_BUILD=build/survivors/scratch/pool_m101 sh tests/pool/run.sh
   POOL PASS: 32 partition-bank pairs at 7 cycles, 192 opposite-column read pairs at 7 cycles, 192 contended reads in order
 
+Since commit 4e91117 the pool test checks the rule on every bank, last-served partition and set
+of two to four partitions asking at once, after 0, 1 or 6 idle cycles, and on the same mutant it
+ends ``POOL FAIL: 46 errors, ... 1010 of 1056 arbitration cases in round-robin order`` (its
+selftest plants the same fault). The pool test is not a bench of the top, so the draw still
+counts the mutant as a survivor.
+
 Open
 ----
 
-- A case in the pool's unit test for the arbitration rule: bank 2 serves partition 2, stays idle
-  for a cycle, and then partitions 1 and 3 ask it in the same cycle. Partition 3 must be served
-  first (its read back in seven cycles, partition 1's in eight), and the mutant serves
-  partition 1 first. The pool test is not a bench of the top, so it would not count in the draw.
+- Mutant 101 is caught by the pool test only, so sign-off's draw keeps it as a survivor.
 - Mutant 21 is caught by the four-state simulation only, so sign-off's draw keeps it as a
   survivor.
 - Mutant 101 is not proved unreachable. Survivors 22 and 30 are, by the lines above, but

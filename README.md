@@ -111,9 +111,11 @@ Figures name their run; `runs/README.rst` has the table of runs.
   bench as its extra bench, since an extra bench does not count at a release. The survivors (the
   RRC's negative saturation, the pad counter's saturation, the arrival count and the FIFO flush)
   are shown unreachable in `runs/partition_bench.rst`. The top's four survivors are worked
-  through in `runs/top_survivors.rst`. Two are shown unreachable from the RTL, the bank
-  arbiter's priority after an idle cycle is not seen at the top's ports in any run but is not
-  proved, and the lockup latch that never opens is caught only by the four-state simulation.
+  through in `runs/top_survivors.rst`. Two are shown unreachable from the RTL; the bank
+  arbiter's priority after an idle cycle is not seen at the top's ports in any bench run, and the
+  pool test (`make ci-pool`) now checks the arbitration order and fails on it; the lockup latch
+  that never opens is caught only by the four-state simulation. Neither of those two tests
+  counts in sign-off's draw, so both stay survivors there.
 - **The plan's bank power.** TopMetal1 straps over only the 39 um strip at a turned bank's pin
   edge would leave `VDDARRAY!` unconnected, so the straps run over each whole bank column
   (`doc/design_review.rst`, row 26). Their via stacks leave about 42% of Metal5 clear across a
