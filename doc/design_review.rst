@@ -369,11 +369,14 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
        tree about a quarter less delay at the slow corner than sign-off's, so the top's timing
        sees the partition's clock arcs short by up to about 0.4 ns.
      - Serious
-     - Not fixed in this change. The clock balance reads the insertion delay from sign-off's
-       extraction, and flat timing times every path across the boundary on sign-off's
-       parasitics of both levels. Writing the views from sign-off's extraction is an open item.
-     - ``make flat-timing`` on run t1 (worst setup +0.261 ns at slow, hold +0.059 ns at fast),
-       the README's open items
+     - Each corner's view of both levels is written from sign-off's netlist and that corner's
+       parasitics, one corner a session. On the partition of the flow of commit 205fdd0 the views so written give
+       clock-to-output arcs 0.553 to 1.283 ns longer at slow and 0.192 to 0.440 ns longer at
+       fast than views from the kit's nominal extraction. The clock balance reads the insertion
+       delay from the same extraction, and flat timing times the boundary on both levels'
+       sign-off parasitics.
+     - ``scripts/view_arcs.py`` on the partition views of unfinished release 1.4
+       (``runs/release_1_4.rst``); no top has been signed off with them yet
    * - 41
      - The port budgets add up to the period exactly (4.5 + 3.945 + 0.25 ns), so the copy offset
        of up to 0.10 ns has no place in either share.

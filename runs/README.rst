@@ -621,7 +621,20 @@ DRC count is that of the kit's KLayout decks.
      - 0 (3 opens in routing and LVS)
      - 442,093 (top's own cells)
      - 
+   * - `release_1_4`_
+     - both
+     - 205fdd0
+     - ``make signoff`` from a clean checkout, stopped in the top's ECO stage; not signed off
+       (partition through its views, top routed with 0 violations)
+     - 
+     - 
+     - 
+     - 
+     - 0 (top, before the ECO stage)
+     - 
+     - 
 
+.. _release_1_4: release_1_4.rst
 .. _release_1_3: release_1_3.rst
 .. _release_1_2: release_1_2.rst
 .. _power_recovery: power_recovery.rst

@@ -18,6 +18,15 @@ top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's o
 
 ## Status
 
+**No layout of the current RTL exists yet.** Since release 1.3 the mapper uses the
+first-quadrant labels of ETSI EN 300 429 figures 7 and 8 (data path, Mapper), so release 1.3's
+layouts below carry the former mapper, whose labels differ from the standard's in most symbols.
+Release 1.4 (`runs/release_1_4.rst`, commit 205fdd0) is the first build of the current RTL, with
+both levels' timing views written from sign-off's parasitics of each corner; it was stopped in
+the top's ECO stage, with the partition through its views and the top routed with 0
+violations, and nothing of it is signed off. Every figure below is from release 1.3 or earlier
+unless it names release 1.4.
+
 Release 1.3 (`runs/release_1_3.rst`) ran `make signoff` once from a clean clone of commit
 33eafbe, from start to end with no change to the checkout, and then `signoff run --release` at
 both levels. The partition is **signed off**; the top is **not**. Its verdicts as printed:
@@ -137,11 +146,13 @@ Figures name their run; `runs/README.rst` has the table of runs.
 - **Clock trunk layers.** The trunk and branches carry a double-width, double-spacing rule, but
   their layers are the router's choice: the router's clock layer range covers every net of the
   tree, and held to Metal5 and TopMetal1 the global route of run t1 did not converge.
-- **Partition views from the flow's extraction.** The partition's timing views are written from
-  the flow's own extraction, which gives its tree about a quarter less delay at slow than
-  sign-off's, so the top's timing sees the partition's clock arcs short. The top's clock
-  balance reads the insertion delay from sign-off's extraction instead (`make chan_group-latency`),
-  and flat timing times the boundary on sign-off's parasitics (design review, row 40).
+- **Timing views.** The flow now writes each level's view of each corner from sign-off's netlist
+  and that corner's SPEF. Release 1.3's views, which the top's sign-off and flat-timing figures
+  above used, came from the kit's nominal extraction: on release 1.4's partition that gives
+  clock-to-output arcs 0.55 to 1.28 ns short at slow and 0.19 to 0.44 ns short at fast
+  (`scripts/view_arcs.py`, `runs/release_1_4.rst`); the top's former views were not measured.
+  Release 1.4's ECO stage saw setup -0.478 ns at slow on the flow's constraints before its
+  repair, against the new views; no top has been signed off with them.
 - **Scan enable into the pclk flops.** The flow's constraints leave `scan_en` free and time it
   from `clk`, so its paths to the pclk flops' scan inputs fall under the 8.0 ns bound of the
   crossings, with the input delay counted from the `clk` tree's mean. With the new tree's later
