@@ -257,8 +257,11 @@ estimate_parasitics -placement
 if {[fanout_misses] > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
+# Without buffer removal: removing a buffer merges its two nets, and the incremental router then
+# looks for a segment at each pin of the merged net on the old routes; release 1.4's ECO stopped
+# there (GRT-0703) in its first setup repair
 if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
 # After the clock balance the hold repair always runs, on the same estimates that it repairs on:
 # the figure above times the balance's new nets without wires, and in release 1.3 it showed no
