@@ -183,7 +183,9 @@ snowbell-drc-repair:
 # Timing ECO on the routed top (flow/snowbell/route_eco.tcl): the routed database is kept as
 # 5_route_pre_eco.odb and the repaired one takes its place, before snowbell-final.
 ECO_HOLD_MARGIN ?= 0.02
-ECO_SETUP_MARGIN ?= 0.0
+# The setup margin covers the difference between the stage's extraction and sign-off's, and the
+# wires that the route changes after the repair
+ECO_SETUP_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 # The clock tree's last balance on the extracted wires (flow/snowbell/clock_eco_balance.tcl); the

@@ -4,10 +4,11 @@
 # database. Misses are found with extracted parasitics, scaled per corner as sign-off scales
 # them. Slew and load misses are repaired by sizing up the driver of each net that has one, on
 # the extracted wires (the resizer's own repair cannot read a SPEF: it fell back to wire-load
-# models, and in the release build it put a buffer on a 0.48 pF net). Setup and hold misses, and
-# fanout misses, go to repair_timing and repair_design on placement estimates with the fitted
-# layer values. Then fillers out, legalisation of the new and resized cells only, every signal
-# wire destroyed and the whole top routed again on its guides, fillers back in.
+# models, and in the release build it put a buffer on a 0.48 pF net). Setup misses of sign-off's
+# functional mode go to repair_timing on the extracted wires; hold and fanout misses go to
+# repair_timing and repair_design on placement estimates with the fitted layer values. Then
+# fillers out, legalisation of the new and resized cells only, every signal wire destroyed and the
+# whole top routed again on its guides, fillers back in.
 #
 # ECO_DRY_RUN=1 stops after the sizing, reports the misses left on the old wires and writes
 # nothing.
@@ -230,7 +231,7 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   exit
 }
 
-# Timing and fanout repair where a miss is left, on placement estimates with the fitted values
+# Timing and fanout repair where a miss is left
 remove_fillers
 global_route -start_incremental
 
@@ -253,15 +254,35 @@ foreach name [lsort -unique $::clock_eco_nets] {
   incr touched
 }
 puts "eco: $touched nets of the clock balance marked for the route"
+# Setup repair on the extracted wires, in sign-off's functional mode
+# The placement estimates read release 1.4's worst functional path (the register file's read
+# data, from u_registers.access_addr[2] to core_rdata[1]) at +0.931 ns where the extraction read
+# -0.269 ns at slow: a weak gate drives a long wire, whose resistance the estimates leave out. So
+# setup is repaired before the estimates replace the extracted parasitics, with scan_en and
+# test_mode held at 0 as sign-off's functional mode holds them; the flow's constraints leave them
+# free, and their paths into the pclk flops' scan enables are not timed in sign-off's modes.
+# Without buffer removal: removing a buffer merges its two nets, and the incremental router then
+# looks for a segment at each pin of the merged net on the old routes; release 1.4's ECO stopped
+# there (GRT-0703) in its first setup repair.
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+set func_setup 1e9
+foreach corner {slow fast} {
+  set func_setup [expr {min($func_setup, [worst_slack $corner max])}]
+}
+puts [format "eco: functional setup %.3f ns on the extracted wires" $func_setup]
+if {$func_setup < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  foreach corner {slow fast} {
+    puts [format "eco: functional setup after repair: %s %s ns" $corner [worst_slack $corner max]]
+  }
+}
+unset_case_analysis $test_ports
+
+# Fanout and hold repair on placement estimates with the fitted layer values
 estimate_parasitics -placement
 if {[fanout_misses] > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-}
-# Without buffer removal: removing a buffer merges its two nets, and the incremental router then
-# looks for a segment at each pin of the merged net on the old routes; release 1.4's ECO stopped
-# there (GRT-0703) in its first setup repair
-if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 }
 # After the clock balance the hold repair always runs, on the same estimates that it repairs on:
 # the figure above times the balance's new nets without wires, and in release 1.3 it showed no
