@@ -384,13 +384,47 @@ foreach name [lsort -unique $::clock_eco_nets] {
   incr guided
 }
 puts "eco: $guided nets of the clock balance given guides of their own"
+
+# Congestion marks taken off the guides
+# The incremental global route ends with congestion, which it is allowed (GRT-0115), and the
+# antenna repair's own incremental route then marks the guides of the nets that it routes again
+# as congested. The detailed router refuses any congested guide (DRT-0352): release 1.5's first
+# ECO run stopped so after its first detailed route had ended at 0 violations. Each marked guide
+# is made again unmarked; the detailed router's violation count and sign-off's routing and drc
+# checks judge the route.
+proc uncongest_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set to_term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set new [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $to_term
+      incr count
+    }
+  }
+  puts "eco: $count guides marked congested made again unmarked"
+}
+
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_REPORT)]
+uncongest_guides
 detailed_route {*}$route_args
+# The routed database before the antenna rounds, so that a stop in them does not lose the route
+write_db [file rootname $::env(ECO_OUTPUT)]_eco_detailed.odb
 
 # Antenna repair rounds as in the route stage
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
   repair_antennas
+  uncongest_guides
   detailed_route {*}$route_args
   incr rounds
 }
