@@ -624,7 +624,7 @@ DRC count is that of the kit's KLayout decks.
    * - `release_1_4`_
      - both
      - 205fdd0
-     - ``make signoff`` from a clean checkout, stopped in the top's ECO stage; not signed off
+     - ``make signoff`` from a clean checkout, stopped by an error in the top's ECO stage; not signed off
        (partition through its views, top routed with 0 violations)
      - 
      - 

@@ -1,12 +1,13 @@
-Release 1.4 (not finished)
-==========================
+Release 1.4 (stopped)
+=====================
 
 Release 1.4 was ``make signoff`` from a clean clone of commit 205fdd0, the first with the
 mapper's standard first-quadrant labels, the timing views of both levels written from
 sign-off's parasitics of each corner, and the ECO stage's hold repair after every clock balance.
-It started at 18:50 UTC and was stopped at 00:40 UTC, in the top's ECO stage, when the working
-session ended. No level was signed off and no figure of ``runs/signoff.csv`` comes from it.
-Every figure below is from this run's logs.
+It started at 18:50 UTC and stopped at 23:00 UTC in the top's ECO stage, with an error in the
+stage's first setup repair (below); the run's log was read only after the working session had
+ended. No level was signed off and no figure of ``runs/signoff.csv`` comes from it. Every figure
+below is from this run's logs. Release 1.5 (``runs/release_1_5.rst``) went on from this build.
 
 What ran
 --------
@@ -49,14 +50,20 @@ What ran
       clock_eco_balance: foretold: 3478 registers, mean 3.934 ns, 3.874 to 4.124 ns, skew 0.250 ns
 
   Before the balance the copies sat 0.140 to 0.153 ns early and bank 0 led its output registers
-  by -0.057 ns. The balance moved 339 leaf nets, and the stage sized 4 cells and was routing the
-  whole top again when the run was stopped.
+  by -0.057 ns. The balance moved 339 leaf nets and the stage sized 4 cells. Its setup repair,
+  on placement estimates with the flow's constraints, found 145 endpoints, the worst the pclk
+  flops' scan enables from ``scan_en`` at -0.755 ns, and stopped in its first pass::
+
+      [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+      Error: route_eco.tcl, 262 GRT-0703
+
+  Removing a buffer merges two nets, and the incremental router looked for the merged net's
+  pins on the old routes.
 
 What stays open
 ---------------
 
 - The whole release: the top's ECO stage, final GDS, fill and views, both levels' sign-off runs,
-  flat timing, the clock report, scan shift and the hand-off package, on the current RTL.
-- The setup miss of -0.478 ns at slow in the ECO stage's view before its repair. It is the
-  first top routed against the partition's views from sign-off's parasitics, whose arcs are up to
-  1.28 ns longer at slow than before; the path was not read before the run was stopped.
+  flat timing, the clock report, scan shift and the hand-off package, on the current RTL. The
+  ECO stage's faults and the setup miss that its view showed before the repair are read in
+  release 1.5.
