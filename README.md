@@ -18,14 +18,17 @@ top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's o
 
 ## Status
 
-**No layout of the current RTL exists yet.** Since release 1.3 the mapper uses the
+**No finished layout of the current RTL exists yet.** Since release 1.3 the mapper uses the
 first-quadrant labels of ETSI EN 300 429 figures 7 and 8 (data path, Mapper), so release 1.3's
 layouts below carry the former mapper, whose labels differ from the standard's in most symbols.
-Release 1.4 (`runs/release_1_4.rst`, commit 205fdd0) is the first build of the current RTL, with
-both levels' timing views written from sign-off's parasitics of each corner; it was stopped in
-the top's ECO stage, with the partition through its views and the top routed with 0
-violations, and nothing of it is signed off. Every figure below is from release 1.3 or earlier
-unless it names release 1.4.
+Release 1.4 (`runs/release_1_4.rst`, commit 205fdd0) built the current RTL with both levels'
+timing views written from sign-off's parasitics of each corner, and stopped with an error in the
+top's ECO stage. Release 1.5 (`runs/release_1_5.rst`) went on from that build with the ECO stage
+mended (setup repaired on the extracted wires, congestion marks taken off the guides): the
+partition's sign-off on the current RTL and its release run are recorded there, and the top's
+ECO stage was still in its first antenna round's detailed route when the working session's time
+ran out, so the top has no final GDS and nothing of it is signed off. Every figure below is
+from release 1.3 or earlier unless it names release 1.4 or 1.5.
 
 Release 1.3 (`runs/release_1_3.rst`) ran `make signoff` once from a clean clone of commit
 33eafbe, from start to end with no change to the checkout, and then `signoff run --release` at
@@ -112,7 +115,11 @@ Figures name their run; `runs/README.rst` has the table of runs.
   router on this top (DRT-1010), and destroying also every net at a bank, partition or port
   left the router's first pass with 567,490 violations. In release 1.3 it balanced the clock,
   sized one cell and routed the whole top again with two antenna rounds in 51 minutes on twelve
-  threads.
+  threads; in release 1.5 the route alone took about 1 h 25 min. Since release 1.5 the stage
+  repairs setup on the extracted wires, since the placement estimates read the register file's
+  read path 1.2 ns better than the extraction (`runs/release_1_5.rst`), and takes the
+  congestion marks off the guides before each detailed route, since the incremental global route
+  ends with allowed congestion and the detailed router refuses marked guides.
 - **Top current density** was judged at a cell pin's width on a strip that carries a rail's
   current, and read 126% on route g. The check now takes such a strip at the rail's width
   (`runs/snowbell_closure.rst`), and the top's worst is 20.1% in release 1.3.
@@ -151,13 +158,18 @@ Figures name their run; `runs/README.rst` has the table of runs.
   above used, came from the kit's nominal extraction: on release 1.4's partition that gives
   clock-to-output arcs 0.55 to 1.28 ns short at slow and 0.19 to 0.44 ns short at fast
   (`scripts/view_arcs.py`, `runs/release_1_4.rst`); the top's former views were not measured.
-  Release 1.4's ECO stage saw setup -0.478 ns at slow on the flow's constraints before its
-  repair, against the new views; no top has been signed off with them.
+  Before its repair the ECO stage of releases 1.4 and 1.5 read setup -0.478 ns at slow on the
+  flow's constraints, on paths from `scan_en` that sign-off does not time; in sign-off's
+  functional mode its one miss was the register file's read path (-0.269 ns), which the stage
+  now repairs on the extracted wires (`runs/release_1_5.rst`). No top has been signed off with
+  the new views.
 - **Scan enable into the pclk flops.** The flow's constraints leave `scan_en` free and time it
   from `clk`, so its paths to the pclk flops' scan inputs fall under the 8.0 ns bound of the
   crossings, with the input delay counted from the `clk` tree's mean. With the new tree's later
-  mean the flow's repair reads them at about -0.5 ns and buffers them. Sign-off holds `scan_en`
-  by case analysis in func and does not time these paths there.
+  mean the flow's repair reads them at about -0.5 ns and buffers them (-0.755 ns on release
+  1.5's routed top, on placement estimates). Sign-off holds `scan_en` by case analysis in both
+  modes and does not time these paths; the ECO stage's setup repair holds it at 0 as sign-off's
+  functional mode does, so that these paths no longer drive it.
 - **Metal fill.** Both levels' sign-off and the hand-off read the filled GDS that `make fill`
   writes (`scripts/fill.py`). The partition's leaves Metal5 and TopMetal1 to the top, whose wires
   cross it there; the chip-wide density rules run in the top's sign-off on the top's filled GDS.
