@@ -9,9 +9,9 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 
 ![snowbell routed](runs/snowbell_routed.png)
 
-The top's final GDS of release 1.3 (`runs/release_1_3.rst`), routing layers only: four
-partitions in the corners, the eight banks turned and back to back in the middle of the pool
-column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
+The top's final GDS of release 1.5 (`runs/release_1_5.rst`, after its ECO stage; not signed
+off), routing layers only, drawn by `make routed-figures`: four partitions in the corners, the
+eight banks turned and back to back in the middle of the pool column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
 arrive through the plain channel on the left. The placement of the second floorplan with the
 top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's overflow map
 `runs/snowbell_congestion.png`, and the partition's routed layout `runs/chan_group_routed.png`.
