@@ -375,8 +375,9 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
        fast than views from the kit's nominal extraction. The clock balance reads the insertion
        delay from the same extraction, and flat timing times the boundary on both levels'
        sign-off parasitics.
-     - ``scripts/view_arcs.py`` on the partition views of unfinished release 1.4
-       (``runs/release_1_4.rst``); no top has been signed off with them yet
+     - ``scripts/view_arcs.py`` on the partition views of release 1.4's build
+       (``runs/release_1_4.rst``), which release 1.5's top was routed and repaired against
+       (``runs/release_1_5.rst``); no top has been signed off with them yet
    * - 41
      - The port budgets add up to the period exactly (4.5 + 3.945 + 0.25 ns), so the copy offset
        of up to 0.10 ns has no place in either share.
