@@ -91,6 +91,47 @@ Three starts of the ECO stage
   on the global route first, which left it 14, then 2 nets after the detailed route in release
   1.4.
 
+Partition sign-off on the current RTL
+-------------------------------------
+
+``make signoff-chan_group`` (``signoff run signoff/chan_group.toml --record -j 8``) ran from
+07:07 to 07:49 UTC, beside the top's ECO stage and the steps after it, and wrote the
+partition's rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS chan_group: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+Its figures against release 1.3's, which carried the former mapper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 1.5
+   * - Setup slack at slow
+     - +0.246 ns
+     - +0.137 ns
+   * - Hold slack
+     - +0.102 ns
+     - +0.093 ns
+   * - Power at the workload (typical)
+     - 28.302 mW
+     - 29.075 mW
+   * - Cell area
+     - 700,266 um2
+     - 705,328 um2
+   * - Cells after synthesis
+     - 42,430
+     - 42,681
+   * - Wire length
+     - 1,484,620 um
+     - 1,492,250 um
+
+The mutants check passed with the draw at 90.0% over all modules by the design's own bench
+(survivors 1, 2 and 22 as in ``runs/partition_bench.rst``), and the drc check took 2,472 s
+beside the other runs.
+
 Partition release run before the record
 ---------------------------------------
 

@@ -1,17 +1,17 @@
 name,figure,value
 chan_group,bench_cycles,33056
-chan_group,cell_area_um2,700266
+chan_group,cell_area_um2,705328
 chan_group,core_area_um2,1.06169e+06
 chan_group,die_area_um2,1.08876e+06
 chan_group,excepted_endpoints,0
 chan_group,exceptions,4
-chan_group,hold_slack_ns,0.101972
+chan_group,hold_slack_ns,0.093285
 chan_group,period_ns,8.695
-chan_group,power_mw,28.3017
-chan_group,setup_slack_ns,0.246079
-chan_group,synth_cells,42430
+chan_group,power_mw,29.0746
+chan_group,setup_slack_ns,0.136652
+chan_group,synth_cells,42681
 chan_group,timed_endpoints,23952
-chan_group,wire_length_um,1.48462e+06
+chan_group,wire_length_um,1.49225e+06
 snowbell,bench_cycles,36733
 snowbell,bench_tx_samples_per_8_cycles,12
 snowbell,bench_window_end_ns,289457
