@@ -129,7 +129,7 @@ Its figures against release 1.3's, which carried the former mapper:
      - 1,492,250 um
 
 The mutants check passed with the draw at 90.0% over all modules by the design's own bench
-(survivors 1, 2 and 22 as in ``runs/partition_bench.rst``), and the drc check took 2,472 s
+(survivors 1, 2 and 22: the RRC's sample push, a slot's arrival count and its pad count), and the drc check took 2,472 s
 beside the other runs.
 
 Partition release run before the record

@@ -66,7 +66,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Bench on the RTL | 12 of 12 runs pass at the top (16 of 16 items of sign-off's bench check); the four reset runs also pass from three random starts (`make ci-bench`) | CI | met |
 | Coverage 90% of lines and branches | passes at both levels | CI, `chan_group_signoff_sixth` | met |
 | Mutants | top: 27 of 30 over all modules, 19 of 20 in control logic; partition: 27 of 30 and 19 of 20 by its own bench, its design bench, alone (so also at a release) | CI, `top_survivors`, `partition_bench` | met |
-| Partition sign-off | `SIGNOFF PASS`, 28 checks: setup +0.246 ns (slow), hold +0.102 ns, both modes, DRC, LVS, antenna, IR 0.07%, equivalence, gatesim 18 of 18, clocks, 28.3 mW | `make signoff` in release 1.3 (recorded) | met |
+| Partition sign-off | current RTL: `SIGNOFF PASS chan_group: 28 passed`, setup +0.137 ns (slow), hold +0.093 ns, both modes, DRC, LVS, antenna, IR, equivalence, gatesim 18 of 18, clocks, mutants, 29.075 mW; release 1.3 (former mapper): setup +0.246 ns, hold +0.102 ns, 28.3 mW | `make signoff-chan_group` in release 1.5 (recorded); release 1.3 | met |
 | Partition outline | 1125.12 x 967.68 um (1,088,756 um2, goal at most 1,107,000), 57.98% | `flow/common/outline.py`, run i | met |
 | Top outline | 3175.20 x 1984.50 um (6,301,184 um2, goal at most 6,360,000) at 1.600, 52.65% as placed | `scripts/check_floorplan.py` on placement e | met |
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
