@@ -633,7 +633,31 @@ DRC count is that of the kit's KLayout decks.
      - 0 (top, before the ECO stage)
      - 
      - 
+   * - `release_1_5`_
+     - chan_group
+     - 205fdd0 (build), a91b3a8 (sign-off)
+     - ``make signoff-chan_group`` on release 1.4's partition build of the current RTL; signed off
+     - 0.137
+     - 0.000
+     - 0.093
+     - 0
+     - 0
+     - 705,328
+     - 
+   * - `release_1_5`_
+     - snowbell
+     - a91b3a8 (ECO stage on release 1.4's routed top)
+     - ECO stage to 0 router violations after four antenna rounds; figures are the stage's own
+       extraction with sign-off's mode constraints, not sign-off's
+     - +0.28 (estimate)
+     - 
+     - +0.04 (estimate)
+     - 0
+     - 0 (router)
+     - 
+     - 
 
+.. _release_1_5: release_1_5.rst
 .. _release_1_4: release_1_4.rst
 .. _release_1_3: release_1_3.rst
 .. _release_1_2: release_1_2.rst

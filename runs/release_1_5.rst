@@ -142,3 +142,15 @@ recorded this release, passed every check but record::
     fail power_mw: 29.075, recorded as 28.302 (within 0.566)
 
 The recorded row was release 1.3's, with the former mapper.
+
+After the ECO stage
+-------------------
+
+``make snowbell-final`` and ``make snowbell-fill`` ended at 07:37 and 07:44 UTC, and
+``make routed-figures`` drew ``runs/snowbell_routed.png`` and ``runs/chan_group_routed.png``
+from this build (0 router markers). The first ``make snowbell-views`` stopped in sign-off's
+parasitics step on the top, whose check found nothing under the pending row
+``snowbell:parasitics`` (release 1.3's three open nets) and asked for the row's removal. The
+rows ``snowbell:routing``, ``lvs`` and ``parasitics`` were removed (commit 28820a7) and the
+views step was started again at 07:47 UTC, followed by ``make signoff-snowbell`` and the
+project's own checks in parallel lanes.
