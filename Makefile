@@ -25,7 +25,7 @@ CHAN_GROUP_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/chan_group/base
 SNOWBELL_LOGS := $(FLOW_BUILD)/logs/ihp-sg13g2/snowbell/base
 
 .PHONY: all place chan_group-synth chan_group-place chan_group-abstract chan_group-views chan_group-latency snowbell-synth snowbell-place \
-  snowbell-cts snowbell-grt snowbell-route snowbell-drc-repair snowbell-eco snowbell-final snowbell-stage-report \
+  snowbell-cts snowbell-grt snowbell-route snowbell-drc-repair snowbell-eco snowbell-eco-2 snowbell-final snowbell-stage-report \
   chan_group-cts chan_group-grt chan_group-route chan_group-final chan_group-stage-report \
   figures placed-report pool-report check-floorplan check-floorplan-selftest ci-flow ci-early ci-physical clean-flow
 
@@ -180,8 +180,10 @@ snowbell-drc-repair:
 	  > $(SNOWBELL_LOGS)/5_5_drc_repair.log 2>&1 || (tail -n 20 $(SNOWBELL_LOGS)/5_5_drc_repair.log; exit 1)
 	grep -E "^repair|Number of violations" $(SNOWBELL_LOGS)/5_5_drc_repair.log
 
-# Timing ECO on the routed top (flow/snowbell/route_eco.tcl): the routed database is kept as
-# 5_route_pre_eco.odb and the repaired one takes its place, before snowbell-final.
+# Timing ECO on the routed top (flow/snowbell/route_eco.tcl), in two rounds. The first reads the
+# route stage's database, kept as 5_route_pre_eco.odb; the second reads the first's result, kept
+# as 5_route_eco1.odb, and measures the clock balance again on the routed wires. Each round
+# writes 5_route.odb, before snowbell-final. A round with nothing to repair writes its input.
 ECO_HOLD_MARGIN ?= 0.02
 # The setup margin covers the difference between the stage's extraction and sign-off's, and the
 # wires that the route changes after the repair
@@ -193,9 +195,9 @@ ECO_CAP_MARGIN ?= 10
 CLOCK_ECO_BALANCE ?= 1
 CLOCK_ECO_LEAF_WINDOW ?= 0.1
 CLOCK_ECO_SKEW_GOAL ?= 0.25
-snowbell-eco:
-	test -f $(SNOWBELL_RESULTS)/5_route_pre_eco.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_pre_eco.odb
-	ECO_INPUT=$(SNOWBELL_RESULTS)/5_route_pre_eco.odb ECO_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \
+# $(call eco_round,INPUT,LOG)
+define eco_round
+	ECO_INPUT=$(SNOWBELL_RESULTS)/$(1) ECO_OUTPUT=$(SNOWBELL_RESULTS)/5_route.odb \
 	  ECO_REPORT=$(FLOW_BUILD)/reports/ihp-sg13g2/snowbell/base/5_route_eco_drc.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
@@ -207,9 +209,20 @@ snowbell-eco:
 	  GLOBAL_ROUTE_ADJUSTMENTS="Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.05 TopMetal1 0.0" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_VIEWS) \
 	  openroad -no_init -exit -threads $(ROUTE_CORES) flow/snowbell/route_eco.tcl \
-	  > $(SNOWBELL_LOGS)/5_4_route_eco.log 2>&1 \
-	  || (tail -n 20 $(SNOWBELL_LOGS)/5_4_route_eco.log; exit 1)
-	grep -E "^(eco|clock_eco_balance)" $(SNOWBELL_LOGS)/5_4_route_eco.log
+	  > $(SNOWBELL_LOGS)/$(2) 2>&1 \
+	  || (tail -n 20 $(SNOWBELL_LOGS)/$(2); exit 1)
+	grep -E "^(eco|clock_eco_balance)" $(SNOWBELL_LOGS)/$(2)
+endef
+snowbell-eco:
+	test -f $(SNOWBELL_RESULTS)/5_route_pre_eco.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_pre_eco.odb
+	$(call eco_round,5_route_pre_eco.odb,5_4_route_eco.log)
+	cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_eco1.odb
+	$(call eco_round,5_route_eco1.odb,5_4_route_eco_2.log)
+
+# The second round alone, on a first round's result that is already in place
+snowbell-eco-2:
+	test -f $(SNOWBELL_RESULTS)/5_route_eco1.odb || cp $(SNOWBELL_RESULTS)/5_route.odb $(SNOWBELL_RESULTS)/5_route_eco1.odb
+	$(call eco_round,5_route_eco1.odb,5_4_route_eco_2.log)
 
 snowbell-stage-report:
 	for mode in func shift; do \

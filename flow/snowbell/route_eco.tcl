@@ -145,22 +145,38 @@ if {$worst_setup >= $::env(ECO_SETUP_MARGIN) && $worst_hold >= $::env(ECO_HOLD_M
   exit
 }
 
-# Drivers of nets over a slew or load limit at either corner, on the extracted wires: the driver
-# pin of a load miss, and the driver of the net of a slew miss at a load pin
+# Drivers of nets over a slew or load limit at either corner, or within its margin of it
+# (ECO_SLEW_MARGIN and ECO_CAP_MARGIN, in percent of the limit), on the extracted wires: the
+# driver pin of a load miss, and the driver of the net of a slew miss at a load pin. The margin
+# covers the route that follows and the difference from sign-off's extraction: release 1.5's
+# stage read no load miss after its route, and sign-off read bank 0's output register
+# u_pool.g_bank[0].bank_out_group[0] at 300.4 fF against its 300 fF limit at slow.
 proc electrical_drivers {} {
   set drivers [dict create]
+  set margins [dict create max_slew $::env(ECO_SLEW_MARGIN) max_capacitance $::env(ECO_CAP_MARGIN)]
   foreach corner {slow fast} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -max_slew -violators -scene $corner
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$check -max_count 2000 -scene $corner
+      set text [sta::redirect_string_end]
+      set ratio [expr {1.0 - [dict get $margins $check] / 100.0}]
+      set parsed 0
+      foreach line [split $text "\n"] {
+        if {![regexp {^(\S+/\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+ \((VIOLATED|MET)\)} $line -> name limit value]} {
+          continue
+        }
+        incr parsed
+        if {$value <= $ratio * $limit} {
+          continue
+        }
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
       }
-      set pin [get_pins $name]
-      set net [get_nets -of_objects $pin]
-      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      if {!$parsed} {
+        error "eco: no $check line read at $corner from report_check_types"
       }
     }
   }
@@ -360,10 +376,31 @@ proc gcell_edges {edges low high} {
   }
   return [list $first $last]
 }
+# Balance nets whose guides leave the gcells of their pins by more than one gcell lose those
+# guides and get the same box guides over their pins' gcells. On release 1.5's top the incremental
+# route, which is allowed congestion, led the 17 um net from bank 2's new request-clock delay
+# cell to its leaf buffer 88 um west and back on Metal5: the leaf came 0.3 ns later where the
+# balance foretold 0.136 ns, and set the top's clock skew (0.346 ns at slow against 0.30).
+set gcell_size [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+proc guide_box {net} {
+  set box {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    if {![llength $box]} {
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+        [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+    }
+  }
+  return $box
+}
 set guided 0
+set straightened 0
 foreach name [lsort -unique $::clock_eco_nets] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [$net getGuides]] > 0} {
+  if {$net eq "NULL"} {
     continue
   }
   set xs {}
@@ -375,7 +412,24 @@ foreach name [lsort -unique $::clock_eco_nets] {
   }
   lassign [gcell_edges $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] x0 x1
   lassign [gcell_edges $grid_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] y0 y1
-  foreach {layer via} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal2} {
+  set layers {Metal1 Metal2 Metal2 Metal3 Metal3 Metal2}
+  set box [guide_box $net]
+  if {[llength $box]} {
+    lassign $box gx0 gy0 gx1 gy1
+    if {$gx0 >= $x0 - $gcell_size && $gy0 >= $y0 - $gcell_size
+        && $gx1 <= $x1 + $gcell_size && $gy1 <= $y1 + $gcell_size} {
+      continue
+    }
+    set beyond [expr {max($x0 - $gx0, $y0 - $gy0, $gx1 - $x1, $gy1 - $y1)}]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    # Metal4 too, so that each direction has two layers over a box of several gcells
+    lappend layers Metal4 Metal3
+    puts [format "eco: %s guides %.1f um beyond its pins' gcells, replaced" $name [ord::dbu_to_microns $beyond]]
+    incr straightened
+  }
+  foreach {layer via} $layers {
     set tech [ord::get_db_tech]
     odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0
   }
@@ -383,7 +437,7 @@ foreach name [lsort -unique $::clock_eco_nets] {
     [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
   incr guided
 }
-puts "eco: $guided nets of the clock balance given guides of their own"
+puts "eco: $guided nets of the clock balance given guides of their own, $straightened of them in place of detours"
 
 # Congestion marks taken off the guides
 # The incremental global route ends with congestion, which it is allowed (GRT-0115), and the
