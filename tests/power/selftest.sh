@@ -111,13 +111,14 @@ awk 'NR == 20000 { print "u_rrc.extra_q[0] sg13g2_sdfrbpq_1 1.0e-06 2.0e-06 1.0e
   "$partition/power/instances.tsv" > "$folder/power/instances.tsv"
 expect_fail unreadable_line "instances.tsv:20000: cannot read" "$folder" chan_group || status=1
 
-# Netlist connection without its comma
+# Netlist connection without its comma: the first cell instance whose first connection ends its
+# line loses that line's comma
 plant unreadable_netlist
 rm "$folder/layout/final.v"
-sed '0,/^ sg13g2_xor2_1 _37030_ (.B(_00468_),$/s//  sg13g2_xor2_1 _37030_ (.B(_00468_)/' \
+awk '!done && /^ sg13g2_[a-z0-9_]+ [^ ]+ +\(\.[A-Za-z0-9_]+\([^()]*\),$/ { sub(/,$/, ""); done = 1 } { print }' \
   "$partition/layout/final.v" > "$folder/layout/final.v"
 if [ "$(cmp -l "$partition/layout/final.v" "$folder/layout/final.v" 2> /dev/null | wc -l)" -eq 0 ]; then
-  echo "selftest: FAIL unreadable_netlist could not be planted, the line of _37030_ has changed"
+  echo "selftest: FAIL unreadable_netlist could not be planted, no cell's first connection ends its line"
   status=1
 else
   expect_fail unreadable_netlist "expected ',', found '.'" "$folder" chan_group || status=1
