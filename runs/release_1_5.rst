@@ -154,3 +154,73 @@ parasitics step on the top, whose check found nothing under the pending row
 rows ``snowbell:routing``, ``lvs`` and ``parasitics`` were removed (commit 28820a7) and the
 views step was started again at 07:47 UTC, followed by ``make signoff-snowbell`` and the
 project's own checks in parallel lanes.
+
+Sign-off and the project's checks
+---------------------------------
+
+``make signoff-snowbell`` (``signoff run signoff/snowbell.toml --record -j 8``) ended at
+08:23 UTC::
+
+    SIGNOFF FAIL snowbell (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, faults
+
+- electrical: one pin over its limit, at slow in both modes::
+
+      capacitance/func/slow_1p08V_125C  1 pins over; worst u_pool.g_bank[0].bank_out_group[0]$_DFF_PN0_/Q 300.4 fF (at most 300)
+
+  The ECO stage's own extraction had read no load miss after its route (``eco after: 0 slew, 0
+  capacitance and 0 fanout pins over``); it sized only drivers over a limit, with no margin.
+- record: nothing failed under the pending row ``snowbell:record`` (release 1.3's reason), and
+  sign-off asked for its removal; the figures themselves were within the recorded rows.
+- Every other check passed, among them slack (setup +0.283 ns at slow, hold +0.043 ns at fast,
+  both modes), routing, lvs, parasitics, drc (3 of 3), antenna, ir, gatesim (24 of 24), rtl,
+  mutants (2 of 2) and power: 139.6 mW at the workload (target at most 158.9 mW), of it the
+  top's own 23.302 mW and each partition 29.075 mW by its own run.
+
+The project's own checks on the same build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result
+   * - ``make check-floorplan``, ``check-floorplan-selftest-top``
+     - pass; the selftest failed on its planted faults
+   * - ``make scan-shift``, ``make fourstate``, ``make tm2-spacing``
+     - pass
+   * - ``make current-density``
+     - pass: partition worst 17.56% of the LEF's DC limit (Metal1 in cell pins), top worst
+       37.19% (Metal1 in cell pins)
+   * - ``make flat-timing``
+     - ``FLAT TIMING PASS``: all four runs (func and shift at slow and fast), after its selftest
+       failed on both bad inputs
+   * - ``make clock-report``
+     - ``CLOCK REPORT FAIL: 2 of 12 runs failed``: at slow in both modes the top's register
+       skew is 0.346 ns (at most 0.30) and partition 3's copy sits 0.107 ns before the top's
+       mean (at most 0.10); bank leads 0.394 to 0.503 ns and bank clock slew 0.046 ns pass. The
+       partition's six runs and the top's typical and fast runs pass
+   * - ``make power-breakdown``
+     - ``POWER SELFTEST FAIL``: the selftest's unreadable-netlist fault named a cell line of the
+       former netlist and could not be planted; the breakdown itself did not run
+   * - ``make handoff``
+     - ``HANDOFF FAIL``: its selftest passed (6 of 6), then the package stopped on the failed
+       slow clock report
+
+The top's clock skew comes from one leaf: bank 2's request-clock leaf
+``clknet_3_1__leaf_u_pool.g_bank[2].request_clk`` at 4.165 ns, where the next latest leaf is at
+4.095 ns and the earliest at 3.819 ns. The ECO stage's balance had put a delay cell 17 um in front
+of its leaf buffer and foretold a step of 0.136 ns; the incremental global route, allowed
+congestion, led that net 88 um west on Metal5 and back, and the delay cell then drove 33 fF with
+a 0.216 ns slew (0.270 ns, and 0.188 ns in the leaf buffer). Of the top's clock nets, 20 had guides
+more than 20 um beyond their pins' extent, most of them nets of the balance in the pool column.
+
+Partition release run
+---------------------
+
+``signoff run signoff/chan_group.toml --release -j 8 --out build/signoff/chan_group.release``,
+07:49 to 08:02 UTC, after the record::
+
+    SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Its figures equal the recorded row. The top's release run was not started: its sign-off had
+failed.
