@@ -191,16 +191,27 @@ proc eco_balance::insert {inst input count} {
   lassign [[$inst findITerm $input] getAvgXY] found x y
   set pin [string map {\\ {}} [$inst getName]]/$input
   for {set index 0} {$index < $count} {incr index} {
+    # A name that no cell or net has yet: a second round finds the first round's cells, and
+    # insert_buffer makes its own name where one is taken (release 1.6's first second round left
+    # eight nets so named out of the route)
+    while {[$block findInst clock_eco_delay_$cells] ne "NULL" || [$block findNet clock_eco_delay_$cells] ne "NULL"
+           || [$block findNet clock_eco_delay_${cells}_net] ne "NULL"} {
+      incr cells
+    }
     set name clock_eco_delay_$cells
     incr cells
     set inserted [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
     set new [$block findInst [get_full_name $inserted]]
-    $new rename $name
+    if {![$new rename $name]} {
+      error "clock_eco_balance: cannot name the new delay cell $name"
+    }
     set net [[$new findITerm X] getNet]
-    $net rename ${name}_net
+    if {![$net rename ${name}_net]} {
+      error "clock_eco_balance: cannot name the new delay net ${name}_net"
+    }
     $net setNonDefaultRule NULL
-    lappend ::clock_eco_nets ${name}_net [[[$new findITerm A] getNet] getName]
+    lappend ::clock_eco_nets [$net getName] [[[$new findITerm A] getNet] getName]
   }
 }
 
