@@ -493,5 +493,21 @@ check_placement
 # this session (the release build's ECO wrote its database after it, and sign-off's routing
 # check found 9,369 Metal2 to Metal4 minimum-area misses)
 write_db $::env(ECO_OUTPUT)
+
+# Every signal net with a driver and a load has wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+puts "eco: [llength $open_nets] nets with two or more pins and no wire"
+if {[llength $open_nets]} {
+  error "eco: nets left without wires: [lrange $open_nets 0 9]"
+}
 extracted
 report_worst after
