@@ -38,6 +38,16 @@ namespace eval eco_balance {
   variable partition_latency [string trim [read [open $::env(PARTITION_VIEWS)/chan_group_slow.latency]]]
   variable cells 0
 }
+# New delay cells are numbered on from the highest number that the tree has at the start, so that
+# no new cell takes the name of one that this round takes out. A new cell under an old cell's
+# name with the same master would be held in place as unchanged through legalisation: in release
+# 1.6's second round two such cells stayed at their pins' points, and the router found no access
+# point on them (DRT-0073).
+foreach inst [$eco_balance::block getInsts] {
+  if {[regexp {^clock_eco_delay_(\d+)$} [$inst getName] -> number] && $number >= $eco_balance::cells} {
+    set eco_balance::cells [expr {$number + 1}]
+  }
+}
 if {![string is double -strict $eco_balance::partition_latency] || $eco_balance::partition_latency <= 0.0} {
   error "clock_eco_balance: no insertion delay in $::env(PARTITION_VIEWS)/chan_group_slow.latency"
 }

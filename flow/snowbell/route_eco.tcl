@@ -307,11 +307,13 @@ if {$worst_hold < $::env(ECO_HOLD_MARGIN) || $::clock_eco_changed} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
-# Only new and resized cells move in legalisation
+# Only new, resized and moved cells move in legalisation: a cell keeps its place only where its
+# name, master and location are all as before
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
