@@ -647,16 +647,29 @@ DRC count is that of the kit's KLayout decks.
    * - `release_1_5`_
      - snowbell
      - a91b3a8 (ECO stage on release 1.4's routed top)
-     - ECO stage to 0 router violations after four antenna rounds; figures are the stage's own
-       extraction with sign-off's mode constraints, not sign-off's
-     - +0.28 (estimate)
-     - 
-     - +0.04 (estimate)
+     - ECO stage to 0 router violations after four antenna rounds, then sign-off: failed on one
+       300.4 fF load (electrical) and the stale record row
+     - 0.283
+     - 0.000
+     - 0.043
      - 0
      - 0 (router)
      - 
      - 
 
+   * - `release_1_6`_
+     - snowbell
+     - fac1c14 (ECO second round on release 1.5's routed top)
+     - ``make signoff-snowbell`` and the release run; signed off
+     - 0.059
+     - 0.000
+     - 0.049
+     - 0
+     - 0
+     - 449,750
+     - 
+
+.. _release_1_6: release_1_6.rst
 .. _release_1_5: release_1_5.rst
 .. _release_1_4: release_1_4.rst
 .. _release_1_3: release_1_3.rst

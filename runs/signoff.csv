@@ -16,16 +16,16 @@ snowbell,bench_cycles,36733
 snowbell,bench_tx_samples_per_8_cycles,12
 snowbell,bench_window_end_ns,289457
 snowbell,bench_window_start_ns,8782
-snowbell,cell_area_um2,480645
+snowbell,cell_area_um2,449750
 snowbell,core_area_um2,6.23238e+06
 snowbell,die_area_um2,6.30118e+06
 snowbell,excepted_endpoints,328
 snowbell,exceptions,10
-snowbell,hold_slack_ns,0.042301
+snowbell,hold_slack_ns,0.048576
 snowbell,max_delays_ns,8
 snowbell,period_ns,8.695
-snowbell,power_mw,176.646
-snowbell,setup_slack_ns,0.552953
+snowbell,power_mw,139.608
+snowbell,setup_slack_ns,0.059063
 snowbell,synth_cells,17188
-snowbell,timed_endpoints,18457
-snowbell,wire_length_um,3.05762e+06
+snowbell,timed_endpoints,18461
+snowbell,wire_length_um,3.00421e+06

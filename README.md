@@ -9,8 +9,8 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 
 ![snowbell routed](runs/snowbell_routed.png)
 
-The top's final GDS of release 1.5 (`runs/release_1_5.rst`, after its ECO stage; not signed
-off), routing layers only, drawn by `make routed-figures`: four partitions in the corners, the
+The top's final GDS of release 1.6 (`runs/release_1_6.rst`, signed off), routing layers only,
+drawn by `make routed-figures`: four partitions in the corners, the
 eight banks turned and back to back in the middle of the pool column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
 arrive through the plain channel on the left. The placement of the second floorplan with the
 top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's overflow map
@@ -18,35 +18,31 @@ top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's o
 
 ## Status
 
-**No finished layout of the current RTL exists yet.** Since release 1.3 the mapper uses the
-first-quadrant labels of ETSI EN 300 429 figures 7 and 8 (data path, Mapper), so release 1.3's
-layouts below carry the former mapper, whose labels differ from the standard's in most symbols.
-Release 1.4 (`runs/release_1_4.rst`, commit 205fdd0) built the current RTL with both levels'
-timing views written from sign-off's parasitics of each corner, and stopped with an error in the
-top's ECO stage. Release 1.5 (`runs/release_1_5.rst`) went on from that build with the ECO stage
-mended (setup repaired on the extracted wires, congestion marks taken off the guides): the
-partition's sign-off on the current RTL and its release run are recorded there, and the top's
-ECO stage was still in its first antenna round's detailed route when the working session's time
-ran out, so the top has no final GDS and nothing of it is signed off. Every figure below is
-from release 1.3 or earlier unless it names release 1.4 or 1.5.
-
-Release 1.3 (`runs/release_1_3.rst`) ran `make signoff` once from a clean clone of commit
-33eafbe, from start to end with no change to the checkout, and then `signoff run --release` at
-both levels. The partition is **signed off**; the top is **not**. Its verdicts as printed:
+**Both levels are signed off on the current RTL** (release 1.6, `runs/release_1_6.rst`), with
+the mapper on the first-quadrant labels of ETSI EN 300 429 figures 7 and 8 (data path, Mapper)
+and each level's timing view of each corner written from sign-off's parasitics of that corner:
 
     SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-    SIGNOFF FAIL snowbell (not signed off): 28 passed; failed: routing, lvs, parasitics; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS snowbell: 31 passed; not applicable: frozen, rebuilt, faults
 
-The top fails on three open clock nets that the ECO stage's new clock balance made and its
-incremental route never gave guides. Every other sign-off check of the top passes, among them
-slack at every corner in both modes (setup +0.256 ns at slow, hold +0.005 ns at fast) and power,
-135.9 mW against release 1.2's 176.6 mW and the target of 158.9 mW. `make signoff` ended
-`7 passed, 5 failed`: the top's sign-off run, flat timing, the clock report and the hand-off
-package stopped on the open nets, and the power breakdown's selftest on a fault of its own. The
-fix of the ECO stage (879fc29) is not yet through a release, and `signoff/pending` lists every
-miss with its figure.
+Both lines are release runs (`signoff run --release`). The partition's is of release 1.5's build
+(`runs/release_1_5.rst`), which release 1.6 takes over unchanged; the top's followed release 1.6's
+recorded `make signoff-snowbell` (`SIGNOFF PASS snowbell: 30 passed`), after the ECO stage's
+second round on release 1.5's routed top. In the same build flat timing, the clock
+report (every target at slow), scan shift, the four-state reset, current density, TopMetal2
+spacing, the floorplan checks, the power breakdown and the hand-off package (47 files) pass.
+Release 1.6 ran step by step in one clone brought forward through the ECO stage's fixes, not
+`make signoff` from one commit start to end.
+Release 1.3 and earlier carried the former mapper; their figures below are named as such.
 
-Release 1.2 (`runs/release_1_2.rst`, commit d5a5e25) is the last release whose top is signed off:
+Release 1.3 (`runs/release_1_3.rst`, commit 33eafbe) ran `make signoff` once from a clean clone
+from start to end: the partition passed, and the top failed on three open clock nets of the ECO
+stage's balance (`SIGNOFF FAIL snowbell (not signed off): 28 passed; failed: routing, lvs,
+parasitics`). Releases 1.4 and 1.5 (`runs/release_1_4.rst`, `runs/release_1_5.rst`) built the
+current RTL and stopped or failed in the top's ECO stage.
+
+Release 1.2 (`runs/release_1_2.rst`, commit d5a5e25), with the former mapper, was the last release
+before 1.6 whose top was signed off:
 
     SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS snowbell: 31 passed; not applicable: frozen, rebuilt, faults
@@ -72,57 +68,51 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Channels between groups at most 35 um | 34.02 um | `scripts/check_floorplan.py` | met |
 | Edges, turned banks and pin sides, frozen north pin order, west pins at the channel mouth | checked, and the check fails on a planted bad floorplan | `make check-floorplan`, `make check-floorplan-selftest-top` | met |
 | Top global route | no overflow on any layer (22.1% usage) | placements e, g, h, releases 1.0 to 1.3 | met |
-| Top detailed route | 0 violations, 0 antenna violations, no iteration bound (1 h 22 min on twelve threads with its antenna rounds; the ECO stage's full route 51 min); in release 1.3 three new nets of the ECO stage's clock balance were never routed (no guide) | routes e, g, h, releases 1.0 to 1.3 | open in release 1.3, pending |
-| Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars: setup +0.246 ns (slow), hold +0.102 ns, both modes, DRC, LVS, antenna, IR 0.07%, gatesim 18 of 18, 28.3 mW, figures equal to its recorded row | release 1.3 | met |
-| Top sign-off | release 1.3: `SIGNOFF FAIL snowbell (not signed off): 28 passed; failed: routing, lvs, parasitics` on three open clock nets; setup +0.256 ns at slow, hold +0.005 ns at fast, both modes; drc and antenna 0, slew, load and fanout at every corner, gatesim 24 of 24, IR 0.27%, power 135.9 mW, lock and record pass. Release 1.2: `SIGNOFF PASS snowbell: 31 passed` (setup +0.553 ns, hold +0.042 ns) | releases 1.3 and 1.2 | missed in release 1.3, pending |
-| Flat timing across both levels | release 1.3: not run, since the extraction leaves the three open nets without parasitics; run t1 passed all four runs (setup +0.261 ns at slow, hold +0.059 ns at fast, least pool stage +0.348 ns, ports +0.340 ns); release 1.2 passed (+0.262 ns, +0.067 ns) | `make flat-timing` in releases 1.3 and 1.2, run t1 | not run in release 1.3, pending |
-| Clock tree at slow: skew at most 0.30 ns, copies within 0.10 ns of the top's mean, bank clock 0.35 to 0.65 ns before its output registers, bank clock slew at most 0.19 ns | release 1.3, the ECO stage's own measurement with sign-off's extraction (the clock report did not run): skew 0.283 ns, copies -0.066 to -0.054 ns in the partition's timing view, bank leads 0.394 to 0.586 ns, slew not measured; run t1 (clock report): 0.366 ns, -0.132 to -0.114 ns, 0.198 to 0.568 ns, 0.045 ns; release 1.2: 0.897 ns, -0.066 to +0.187 ns, -0.156 to +0.197 ns, 0.047 ns | `clock_eco_balance.tcl` measurement on release 1.3's layout; `make clock-report` on run t1 and release 1.2 | met on the stage's measurement, not judged by the clock report, pending |
-| Power at the workload at most 158.9 mW (10% under release 1.2) | release 1.3: 135.865 mW (-23.1%): partitions 4 x 28.302 mW, top's own 22.658 mW, of it clock network 6.809 mW against 17.314; release 1.2: 176.646 mW | sign-off's power check in release 1.3 | met, from a top sign-off run that failed on routing, pending |
-| Hand-off package | release 1.3: stopped with 16 inputs missing (the clock reports and flat timing logs); release 1.2: 47 files for both levels with a manifest, each mode's SDC read alone giving the same slow-corner slack, pin order as frozen, antenna figures on every signal pin | `make handoff` in releases 1.3 and 1.2 | missed in release 1.3, pending |
-| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 to 1.3 | met |
-| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.3 | met |
-| Current density | partition: worst 19.9% of the LEF's DC limit; top: worst 20.1% (Metal1) | `make current-density` in release 1.3 | met |
+| Top detailed route | 0 violations, 0 antenna violations, no iteration bound; release 1.6: the ECO stage's second round routed the whole top again in 1 h 25 min on twelve threads with three antenna rounds, no net without wires | routes e, g, h, releases 1.0 to 1.6 | met |
+| Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars on the current RTL: setup +0.137 ns (slow), hold +0.093 ns, both modes, DRC, LVS, antenna, IR, gatesim 18 of 18, 29.075 mW, figures equal to its recorded row | release 1.5 (taken over by release 1.6) | met |
+| Top sign-off | release 1.6: `SIGNOFF PASS snowbell: 30 passed`; setup +0.059 ns at slow (the register file's read path), hold +0.049 ns at fast, both modes; drc, lvs, antenna, routing, parasitics, slew, load and fanout at every corner, gatesim 24 of 24, IR, mutants, power 139.6 mW. Release 1.5: failed on one 300.4 fF load; release 1.3: failed on three open clock nets | `make signoff-snowbell` in release 1.6 (recorded) | met |
+| Flat timing across both levels | release 1.6: `FLAT TIMING PASS`, all four runs (setup +0.059 ns at slow, hold +0.049 ns at fast); release 1.2 passed (+0.262 ns, +0.067 ns) | `make flat-timing` in release 1.6 | met |
+| Clock tree at slow: skew at most 0.30 ns, copies within 0.10 ns of the top's mean, bank clock 0.35 to 0.65 ns before its output registers, bank clock slew at most 0.19 ns | release 1.6: skew 0.275 ns, copies -0.037 to -0.011 ns, bank leads 0.415 to 0.545 ns, bank clock slew 0.046 ns; release 1.5 missed skew (0.346 ns) and one copy (-0.107 ns) | `make clock-report` in release 1.6, all 12 runs pass | met |
+| Power at the workload at most 158.9 mW (10% under release 1.2) | release 1.6: 139.6 mW (-21.0%): partitions 4 x 29.075 mW, top's own 23.309 mW, of it clock network 7.487 mW; release 1.2: 176.646 mW | sign-off's power check and `make power-breakdown` in release 1.6 | met |
+| Hand-off package | release 1.6: `HANDOFF PASS`, 47 files for both levels with a manifest, each mode's SDC read alone giving the same slow-corner slack, pin order as frozen, timing views from each corner's parasitics | `make handoff` in release 1.6 | met |
+| Scan | 8 chains through groups 0 to 3 and a top segment, with the links and their 32 lockup latches in the RTL, and chain 8 of the pclk flops; every chain shifts on both final netlists | `make scan-shift` on routes e, g, h, releases 1.0 to 1.6 | met |
+| TopMetal2 spacing (TM2.bR) | no violation on the top's final GDS, wide lines 14 um apart | `make tm2-spacing` in release 1.6 | met |
+| Current density | partition: worst 17.56% of the LEF's DC limit; top: worst 36.54% (Metal1 in cell pins) | `make current-density` in release 1.6 | met |
 | Four-state reset | no control output unknown after reset at either level | `scripts/fourstate.sh` (CI) | met |
 | Cells (estimates: 17,000 a partition, 11,000 top) | 33,387 a partition and 15,297 top after synthesis without ABC buffers | `runs/rrc_span.rst`, `runs/abc_buffers.rst` | `RRC_SPAN` = 10, the nearest |
 
 ### Open items
 
-- **The top's three open nets (release 1.3).** The ECO stage's clock balance made its nets
-  before the stage began its incremental route, and the route gave three of them, each within
-  one or two gcells, no guide, so the detailed router left them open. Routing, LVS and parasitics
-  fail on them, and flat timing, the clock report and the hand-off package refuse the layout.
-  Commit 879fc29 marks the balance's nets after the incremental route starts and gives a net
-  still without guides its own; on release 1.3's routed database the stage, stopped before its
-  detailed route, then gave all three guides. The next release runs it whole.
-- **Clock tree targets.** Three attempts: the tree stage's balance on placement estimates (run
-  t1: skew 0.366 ns, copies 0.11 to 0.13 ns early, banks 0 and 5 short), a second balance on the
-  global route (stopped by DRT-9419, and the global route's wire model was later measured 0.44 ns
-  off sign-off's), and the ECO stage's balance on sign-off's extraction (release 1.3). On the
-  last, the stage's own measurement after the route meets all three (skew 0.283 ns, copies
-  -0.066 to -0.054 ns, bank leads 0.394 to 0.586 ns), but the clock report has not judged it.
-- **Power** is 135.9 mW in release 1.3's power check, 23.0 mW under the target, but from a top
-  sign-off run that failed on the open nets.
-- **Hold at fast at the top** is +0.005 ns in release 1.3 in both modes (release 1.2: +0.042 ns),
-  from `u_pool.g_bank[4].bank_req_mask[3]` to bank 4's `A_BM[24]`. The ECO stage's balance
-  delayed bank 4's output registers' early leaves by one step and then bank 4's clock pin by
-  0.127 ns to keep its lead, which takes that much from the SRAM input hold of the bank's
-  request paths, and the stage's hold repair ran before its route on the old figure. The
-  balance does not yet weigh the SRAM input hold when it moves a bank pin later.
-- **The power breakdown's selftest** linked its planted copies to the sign-off folders by a
-  relative path and failed in release 1.3; fixed in 879fc29, where it passes in the checkout.
-- **The routed-database ECO** (`make snowbell-eco`, part of `make signoff`) routes the whole top
-  again on its guides when it repairs anything, since routing only the touched nets stops the
-  router on this top (DRT-1010), and destroying also every net at a bank, partition or port
-  left the router's first pass with 567,490 violations. In release 1.3 it balanced the clock,
-  sized one cell and routed the whole top again with two antenna rounds in 51 minutes on twelve
-  threads; in release 1.5 the route alone took about 1 h 25 min. Since release 1.5 the stage
-  repairs setup on the extracted wires, since the placement estimates read the register file's
-  read path 1.2 ns better than the extraction (`runs/release_1_5.rst`), and takes the
-  congestion marks off the guides before each detailed route, since the incremental global route
-  ends with allowed congestion and the detailed router refuses marked guides.
+- **Clock tree targets** are met in release 1.6 after four attempts: the tree stage's balance on
+  placement estimates (run t1: skew 0.366 ns), a balance on the global route (stopped by
+  DRT-9419), the ECO stage's balance on sign-off's extraction (release 1.5: skew 0.346 ns, one
+  copy -0.107 ns, from one leaf whose new net the incremental route led 88 um away and back), and
+  the ECO stage's second round, which balances again on the first round's routed wires and keeps
+  the balance's nets off such detours (release 1.6: skew 0.275 ns, copies -0.037 to -0.011 ns).
+  The balance's partition measure (pin arrival plus the view's insertion) read 0.025 ns later
+  than the clock report's copy means on release 1.5's layout.
+- **Power** is 139.6 mW in release 1.6's sign-off, 19.3 mW under the target (release 1.3, with
+  the former mapper: 135.9 mW).
+- **Thin setup at the top.** Release 1.6's worst functional setup is +0.059 ns at slow, on the
+  register file's read path (`u_registers.access_addr[2]` to `core_rdata[4]`). The second round
+  read it at +0.283 ns on the first round's wires and, above its 0.05 ns margin, did not repair
+  it; the whole route that followed took 0.22 ns. Hold at fast is +0.049 ns (bank 2's request
+  group register into its read group register).
+- **The power breakdown's selftest** plants its unreadable-netlist fault at the first cell whose
+  first connection ends its line; in release 1.5 it named a cell of the former netlist and failed
+  without planting.
+- **The routed-database ECO** (`make snowbell-eco`, part of `make signoff`) runs in two rounds,
+  each of which routes the whole top again on its guides when it repairs anything, since routing
+  only the touched nets stops the router on this top (DRT-1010), and destroying also every net at
+  a bank, partition or port left the router's first pass with 567,490 violations. Each round
+  repairs setup on the extracted wires in sign-off's functional mode, sizes drivers within 10% of
+  a slew or load limit, balances the clock tree, takes the congestion marks off the guides before
+  each detailed route, and stops on any net left without wires. In release 1.6 the second round
+  took 1 h 25 min on twelve threads with three antenna rounds; a full `make signoff` from a clean
+  checkout runs both rounds and has not been run with them.
 - **Top current density** was judged at a cell pin's width on a strip that carries a rail's
   current, and read 126% on route g. The check now takes such a strip at the rail's width
-  (`runs/snowbell_closure.rst`), and the top's worst is 20.1% in release 1.3.
+  (`runs/snowbell_closure.rst`), and the top's worst is 36.5% in release 1.6.
 - **Partition mutant survivors.** The partition's own bench is its design bench, with the top
   bench as its extra bench, since an extra bench does not count at a release. The survivors (the
   RRC's negative saturation, the pad counter's saturation, the arrival count and the FIFO flush)
@@ -154,15 +144,14 @@ Figures name their run; `runs/README.rst` has the table of runs.
   their layers are the router's choice: the router's clock layer range covers every net of the
   tree, and held to Metal5 and TopMetal1 the global route of run t1 did not converge.
 - **Timing views.** The flow now writes each level's view of each corner from sign-off's netlist
-  and that corner's SPEF. Release 1.3's views, which the top's sign-off and flat-timing figures
-  above used, came from the kit's nominal extraction: on release 1.4's partition that gives
+  and that corner's SPEF. Release 1.3's views came from the kit's nominal extraction: on release 1.4's partition that gives
   clock-to-output arcs 0.55 to 1.28 ns short at slow and 0.19 to 0.44 ns short at fast
   (`scripts/view_arcs.py`, `runs/release_1_4.rst`); the top's former views were not measured.
   Before its repair the ECO stage of releases 1.4 and 1.5 read setup -0.478 ns at slow on the
   flow's constraints, on paths from `scan_en` that sign-off does not time; in sign-off's
   functional mode its one miss was the register file's read path (-0.269 ns), which the stage
-  now repairs on the extracted wires (`runs/release_1_5.rst`). No top has been signed off with
-  the new views.
+  now repairs on the extracted wires (`runs/release_1_5.rst`). Release 1.6's top is signed off
+  with the new views.
 - **Scan enable into the pclk flops.** The flow's constraints leave `scan_en` free and time it
   from `clk`, so its paths to the pclk flops' scan inputs fall under the 8.0 ns bound of the
   crossings, with the input delay counted from the `clk` tree's mean. With the new tree's later
