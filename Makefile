@@ -412,13 +412,32 @@ ci-signoff-chan_group:
 # Whole build and sign-off
 # Every level from RTL to GDS, the partition's views from its final database, then the sign-off
 # command at both levels and the project's own checks. It takes hours and runs outside CI.
-SIGNOFF_STEPS := signoff-chan_group signoff-snowbell check-floorplan check-floorplan-selftest-top scan-shift fourstate \
+SIGNOFF_STEPS := signoff-chan_group signoff-snowbell record-keep check-floorplan check-floorplan-selftest-top scan-shift fourstate \
   tm2-spacing current-density flat-timing clock-report power-breakdown handoff
 
-.PHONY: signoff build-all signoff-checks $(SIGNOFF_STEPS)
+.PHONY: signoff build-all signoff-checks record-start $(SIGNOFF_STEPS)
+
+# A whole run leaves the checkout as it found it: the rows that its two sign-off runs record are
+# kept as $(SIGNOFF_KEPT_RECORD), which its hand-off takes as the run record, and runs/signoff.csv
+# gets its former content back, so that the hand-off manifest names the commit with no change.
+# The kept rows are copied into runs/signoff.csv and committed after the run.
+SIGNOFF_KEPT_RECORD := build/signoff/signoff.csv
+SIGNOFF_RECORD_BEFORE := build/signoff/signoff_before.csv
 
 signoff: build-all
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory record-start
+	$(MAKE) --no-print-directory signoff-checks HANDOFF_RECORD=$(SIGNOFF_KEPT_RECORD)
+
+record-start:
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_KEPT_RECORD)
+	cp runs/signoff.csv $(SIGNOFF_RECORD_BEFORE)
+
+record-keep:
+	test -s $(SIGNOFF_RECORD_BEFORE)
+	cp runs/signoff.csv $(SIGNOFF_KEPT_RECORD)
+	cp $(SIGNOFF_RECORD_BEFORE) runs/signoff.csv
+	@echo "record kept: $(SIGNOFF_KEPT_RECORD); runs/signoff.csv as before the run"
 
 build-all:
 	$(MAKE) --no-print-directory chan_group-synth
@@ -528,9 +547,10 @@ power-breakdown:
 
 # The package that chip integration receives, from the final databases, the sign-off runs, flat
 # timing and the clock reports; it stops on a missing or empty item and on a pin out of order
+HANDOFF_RECORD ?= runs/signoff.csv
 handoff: snowbell-views
 	bash tests/handoff/selftest.sh
-	bash scripts/handoff.sh --out $(HANDOFF)
+	bash scripts/handoff.sh --out $(HANDOFF) --record $(HANDOFF_RECORD)
 
 # Metal and active fill, written beside each level's GDS; sign-off and the hand-off read the
 # filled copies. The partition leaves Metal5 and TopMetal1 open for the top's wires across it, so

@@ -9,7 +9,7 @@ and the top merges twelve channels onto a 58-bit egress bus, two samples a cycle
 
 ![snowbell routed](runs/snowbell_routed.png)
 
-The top's final GDS of release 1.6 (`runs/release_1_6.rst`, signed off), routing layers only,
+The top's final GDS of release 1.6 (`runs/release_1_6.rst`, built step by step), routing layers only,
 drawn by `make routed-figures`: four partitions in the corners, the
 eight banks turned and back to back in the middle of the pool column, the lanes beside them and the corridor between the bank pairs, where the west pins' nets
 arrive through the plain channel on the left. The placement of the second floorplan with the
@@ -18,9 +18,15 @@ top's flops coloured by unit is `runs/snowbell_placed.png`, its global route's o
 
 ## Status
 
-**Both levels are signed off on the current RTL** (release 1.6, `runs/release_1_6.rst`), with
-the mapper on the first-quadrant labels of ETSI EN 300 429 figures 7 and 8 (data path, Mapper)
-and each level's timing view of each corner written from sign-off's parasitics of that corner:
+**Not signed off: no `make signoff` of one commit has yet passed with the current flow.** The
+requirements sign the design off when one `make signoff` from a clean checkout, ECOs included,
+gives SIGNOFF PASS at every level and the project's checks pass. Release 1.6
+(`runs/release_1_6.rst`) passed every check, but it ran step by step in one clone brought
+forward through the ECO stage's fixes, so its top is not what `make signoff` builds from any one
+commit; signoff/pending holds the missing run (row `signoff_run`) with release 1.6's figures.
+Release 1.6 carries the mapper on the first-quadrant labels of ETSI EN 300 429 figures 7 and 8
+(data path, Mapper) and each level's timing view of each corner written from sign-off's
+parasitics of that corner. Its release runs printed:
 
     SIGNOFF PASS chan_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS snowbell: 31 passed; not applicable: frozen, rebuilt, faults
@@ -70,7 +76,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 | Top global route | no overflow on any layer (22.1% usage) | placements e, g, h, releases 1.0 to 1.3 | met |
 | Top detailed route | 0 violations, 0 antenna violations, no iteration bound; release 1.6: the ECO stage's second round routed the whole top again in 1 h 25 min on twelve threads with three antenna rounds, no net without wires | routes e, g, h, releases 1.0 to 1.6 | met |
 | Partition release | `SIGNOFF PASS chan_group: 29 passed` at the release bars on the current RTL: setup +0.137 ns (slow), hold +0.093 ns, both modes, DRC, LVS, antenna, IR, gatesim 18 of 18, 29.075 mW, figures equal to its recorded row | release 1.5 (taken over by release 1.6) | met |
-| Top sign-off | release 1.6: `SIGNOFF PASS snowbell: 30 passed`; setup +0.059 ns at slow (the register file's read path), hold +0.049 ns at fast, both modes; drc, lvs, antenna, routing, parasitics, slew, load and fanout at every corner, gatesim 24 of 24, IR, mutants, power 139.6 mW. Release 1.5: failed on one 300.4 fF load; release 1.3: failed on three open clock nets | `make signoff-snowbell` in release 1.6 (recorded) | met |
+| Top sign-off | release 1.6: `SIGNOFF PASS snowbell: 30 passed`; setup +0.059 ns at slow (the register file's read path), hold +0.049 ns at fast, both modes; drc, lvs, antenna, routing, parasitics, slew, load and fanout at every corner, gatesim 24 of 24, IR, mutants, power 139.6 mW. Release 1.5: failed on one 300.4 fF load; release 1.3: failed on three open clock nets | `make signoff-snowbell` in release 1.6 (recorded) | pending: not yet from one `make signoff` (row `signoff_run`) |
 | Flat timing across both levels | release 1.6: `FLAT TIMING PASS`, all four runs (setup +0.059 ns at slow, hold +0.049 ns at fast); release 1.2 passed (+0.262 ns, +0.067 ns) | `make flat-timing` in release 1.6 | met |
 | Clock tree at slow: skew at most 0.30 ns, copies within 0.10 ns of the top's mean, bank clock 0.35 to 0.65 ns before its output registers, bank clock slew at most 0.19 ns | release 1.6: skew 0.275 ns, copies -0.037 to -0.011 ns, bank leads 0.415 to 0.545 ns, bank clock slew 0.046 ns; release 1.5 missed skew (0.346 ns) and one copy (-0.107 ns) | `make clock-report` in release 1.6, all 12 runs pass | met |
 | Power at the workload at most 158.9 mW (10% under release 1.2) | release 1.6: 139.6 mW (-21.0%): partitions 4 x 29.075 mW, top's own 23.309 mW, of it clock network 7.487 mW; release 1.2: 176.646 mW | sign-off's power check and `make power-breakdown` in release 1.6 | met |
@@ -83,6 +89,7 @@ Figures name their run; `runs/README.rst` has the table of runs.
 
 ### Open items
 
+- **One `make signoff` of one commit** with the ECO stage's two rounds has not yet been run to the end; release 1.6 ran step by step (row `signoff_run` of signoff/pending).
 - **Clock tree targets** are met in release 1.6 after four attempts: the tree stage's balance on
   placement estimates (run t1: skew 0.366 ns), a balance on the global route (stopped by
   DRT-9419), the ECO stage's balance on sign-off's extraction (release 1.5: skew 0.346 ns, one
