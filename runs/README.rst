@@ -668,7 +668,19 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 449,750
      - 
+   * - `release_1_7`_
+     - both
+     - 07beae3 (``make signoff`` from a clean clone)
+     - not finished: stopped in the top's first ECO round, after the detailed route (0 violations); no sign-off figures
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
+.. _release_1_7: release_1_7.rst
 .. _release_1_6: release_1_6.rst
 .. _release_1_5: release_1_5.rst
 .. _release_1_4: release_1_4.rst

@@ -24,6 +24,10 @@ gives SIGNOFF PASS at every level and the project's checks pass. Release 1.6
 (`runs/release_1_6.rst`) passed every check, but it ran step by step in one clone brought
 forward through the ECO stage's fixes, so its top is not what `make signoff` builds from any one
 commit; signoff/pending holds the missing run (row `signoff_run`) with release 1.6's figures.
+Release 1.7 (`runs/release_1_7.rst`) is that run, `make signoff` from a clean clone of commit
+07beae3. It has not finished: it built the partition (byte for byte release 1.5's) and routed the
+top (0 violations, byte for byte release 1.4's routed top before the ECO stage), and stopped in
+the ECO stage's first round. From a clean clone the whole run takes about 8 h 30 min.
 Release 1.6 carries the mapper on the first-quadrant labels of ETSI EN 300 429 figures 7 and 8
 (data path, Mapper) and each level's timing view of each corner written from sign-off's
 parasitics of that corner. Its release runs printed:
@@ -89,7 +93,11 @@ Figures name their run; `runs/README.rst` has the table of runs.
 
 ### Open items
 
-- **One `make signoff` of one commit** with the ECO stage's two rounds has not yet been run to the end; release 1.6 ran step by step (row `signoff_run` of signoff/pending).
+- **One `make signoff` of one commit** with the ECO stage's two rounds has not yet been run to the
+  end; release 1.6 ran step by step (row `signoff_run` of signoff/pending). Release 1.7's run of
+  commit 07beae3 stopped in the first ECO round (`runs/release_1_7.rst`). The ECO stage is one
+  make target, so a run that stops inside it runs both rounds again, and each round routes the
+  whole top again (about 1 h 30 min each).
 - **Clock tree targets** are met in release 1.6 after four attempts: the tree stage's balance on
   placement estimates (run t1: skew 0.366 ns), a balance on the global route (stopped by
   DRT-9419), the ECO stage's balance on sign-off's extraction (release 1.5: skew 0.346 ns, one
@@ -207,7 +215,9 @@ and the IHP SG13G2 kit at `$PDK_ROOT`.
                     # reset simulation, bench, coverage and mutants of both levels through
                     # signoff, the partition through global placement and the floorplan checks
     make signoff    # every level from RTL to GDS, the signoff command at both levels, the
-                    # project's own checks and the hand-off package (hours; outside CI)
+                    # project's own checks and the hand-off package (about 8 h 30 min;
+                    # outside CI); its recorded rows go to build/signoff/signoff.csv, and
+                    # runs/signoff.csv is left as committed, so the manifest names a clean commit
     make handoff    # the package for chip integration in build/handoff/: GDS, LEF, Liberty and
                     # SPEF at three corners, netlist, self-contained SDC of both modes, pin order,
                     # clock and flat timing reports and a manifest, for both levels
