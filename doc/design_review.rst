@@ -377,7 +377,9 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
        sign-off parasitics.
      - ``scripts/view_arcs.py`` on the partition views of release 1.4's build
        (``runs/release_1_4.rst``), which release 1.5's top was routed and repaired against
-       (``runs/release_1_5.rst``); no top has been signed off with them yet
+       (``runs/release_1_5.rst``), and release 1.6's top, which passed sign-off with each
+       corner's views of both levels written from sign-off's parasitics
+       (``runs/release_1_6.rst``)
    * - 41
      - The port budgets add up to the period exactly (4.5 + 3.945 + 0.25 ns), so the copy offset
        of up to 0.10 ns has no place in either share.

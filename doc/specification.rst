@@ -1205,15 +1205,19 @@ wires until the route. On run t1's routed database they were skew 0.250 ns, copi
 -0.013 ns in the ECO stage's view, bank leads 0.437 to 0.550 ns, with 82 cells in, out or
 resized (a dry run of the stage, not a routed result). Timed with sign-off's extraction and
 ``func.sdc`` on that database, the change left setup at slow at +0.330 ns and hold at fast at
-+0.059 ns. After the step the stage runs its own repair where the extracted slack is below its
-margin (setup 0.0 ns, hold 0.02 ns, at both corners), then destroys every wire and routes the
-whole top again on the kept guides, so the clock nets take new wires along the same guides.
-Every net that the step made or changed is marked for the incremental route, and one that the
-route still leaves without guides, since its pins share one gcell, gets guides over its gcells
-on Metal1 to Metal3. Only the new and resized cells move in legalisation. The clock report on the final layout
-judges what the route makes of it, and sign-off's slack check covers both modes at both
-corners, the shift paths at the lockup latches included. A target missed there stands in
-``signoff/pending`` with its figure, and there is no second pass.
++0.059 ns. After the step the stage sizes up the driver of each net that is over, or within 10% of,
+a slew or load limit at either corner on the extracted wires (``ECO_SLEW_MARGIN``,
+``ECO_CAP_MARGIN``), repairs setup in the functional mode on the extracted wires to a margin of
+0.05 ns (``ECO_SETUP_MARGIN``), and repairs hold to 0.02 ns (``ECO_HOLD_MARGIN``) on placement
+estimates. It then destroys every wire and routes the whole top again on the kept guides, so the
+clock nets take new wires along the same guides. Every net that the step made or changed is marked
+for the incremental route, and one that the route still leaves without guides, since its pins share
+one gcell, gets guides over its gcells on Metal1 to Metal3. Only the new and resized cells move in
+legalisation. The stage runs in two rounds: the second measures and balances the tree again on the
+first round's routed wires, then sizes, repairs and routes the whole top again in the same way. The
+clock report on the final layout judges what the route makes of it, and sign-off's slack check
+covers both modes at both corners, the shift paths at the lockup latches included. A target missed
+there stands in ``signoff/pending`` with its figure.
 
 In release 1.3 the step started from a skew of 0.285 ns, copies 0.053 to 0.063 ns early and bank
 leads of 0.172 to 0.587 ns, and foretold 0.244 ns, 0.049 to 0.058 ns early and 0.440 to 0.558 ns.
