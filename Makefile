@@ -554,10 +554,18 @@ handoff: snowbell-views
 
 # Metal and active fill, written beside each level's GDS; sign-off and the hand-off read the
 # filled copies. The partition leaves Metal5 and TopMetal1 open for the top's wires across it, so
-# the top fills them there.
+# the top fills them there. The partition's abstract obstructs Metal1 to TopMetal1 only over the
+# extent of its shapes (5.28 to 1,125.12 um by 6.93 to 960.75 um), so the top routes wires through
+# its west, south and north margins; its metal fill stays inside its core, at the fill space.
+comma := ,
+space := $(subst ,, )
+CHAN_GROUP_CORE := $(subst $(space),$(comma),$(strip $(shell sed -n 's/^export CORE_AREA = //p' flow/chan_group/config.mk)))
+
 chan_group-fill:
 	bash tests/fill/run.sh
-	$(PYTHON_EXE) scripts/fill.py $(CHAN_GROUP_RESULTS)/6_final.gds chan_group $(CHAN_GROUP_RESULTS)/6_final_filled.gds --skip Metal5 --skip TopMetal1
+	test -n "$(CHAN_GROUP_CORE)"
+	$(PYTHON_EXE) scripts/fill.py $(CHAN_GROUP_RESULTS)/6_final.gds chan_group $(CHAN_GROUP_RESULTS)/6_final_filled.gds \
+	  --skip Metal5 --skip TopMetal1 --within $(CHAN_GROUP_CORE)
 
 snowbell-fill:
 	$(PYTHON_EXE) scripts/fill.py $(SNOWBELL_RESULTS)/6_final.gds snowbell $(SNOWBELL_RESULTS)/6_final_filled.gds

@@ -1,6 +1,11 @@
 """Density fill for IHP SG13G2, drawn in the top cell of a GDS.
 
-Run: $PYTHON_EXE scripts/fill.py IN.gds TOPCELL OUT.gds [--skip LAYER ...]
+Run: $PYTHON_EXE scripts/fill.py IN.gds TOPCELL OUT.gds [--skip LAYER ...] [--within X1,Y1,X2,Y2]
+
+--within keeps the metal fill inside a box (um), at each layer's fill space from its edges. A
+hardened block is filled within its core: its abstract obstructs the routing layers only over the
+extent of its own shapes, so the level above may route wires through the margins between the
+core and the outline, and the block's own fill, drawn without those wires, must stay out of them.
 """
 import argparse
 import sys
@@ -213,7 +218,7 @@ def chopped(design, free, tile, gap, width):
     return (free - lines).sized(-half).sized(half)
 
 
-def fill_metal(design, name, rule, area, chip_area):
+def fill_metal(design, name, rule, area, chip_area, within):
     number = rule["layer"]
     started = time.time()
     if not any(design.has_shapes(design.top, (number, datatype)) for datatype in (0, 2)):
@@ -222,6 +227,8 @@ def fill_metal(design, name, rule, area, chip_area):
     owned = [inst for inst in design.blocks if design.owns(inst.cell, number)]
     drawn, keepout = metal_keepout(design, rule, owned)
     drawn_area = drawn.area() + sum(design.block_area(inst.cell, number) for inst in owned)
+    if within is not None:
+        area = area & within
     free = area.sized(-design.units(rule["space"])) - keepout
 
     # Widest gap that still reaches the target
@@ -319,6 +326,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--skip", action="append", default=[], choices=["Activ", "GatPoly", *METALS],
                         help="a layer to leave unfilled (repeatable)")
+    parser.add_argument("--within", help="X1,Y1,X2,Y2 in um: metal fill only inside this box")
     arguments = parser.parse_args()
 
     # Layout
@@ -334,8 +342,19 @@ def main():
     design = Design(layout, top)
     area = design.area()
     chip_area = top.bbox().area()
+    within = None
+    if arguments.within is not None:
+        try:
+            x1, y1, x2, y2 = (design.units(float(value)) for value in arguments.within.split(","))
+        except ValueError:
+            fail(f"--within is not X1,Y1,X2,Y2: {arguments.within}")
+        if x2 <= x1 or y2 <= y1 or not top.bbox().contains(db.Point(x1, y1)) or not top.bbox().contains(db.Point(x2, y2)):
+            fail(f"--within {arguments.within} is empty or not inside {arguments.top}")
+        within = db.Region(db.Box(x1, y1, x2, y2))
     print(f"fill: {arguments.top}, {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um, "
           f"{len(design.blocks)} blocks, read in {time.time() - started:.0f} s")
+    if within is not None:
+        print(f"fill: metal fill within {arguments.within} um")
 
     # Activ and GatPoly
     if "Activ" in arguments.skip and "GatPoly" in arguments.skip:
@@ -351,7 +370,7 @@ def main():
         if name in arguments.skip:
             print(f"{name:10s} skipped")
             continue
-        fill, line = fill_metal(design, name, rule, area, chip_area)
+        fill, line = fill_metal(design, name, rule, area, chip_area, within)
         if fill is not None:
             top.shapes(layout.layer(rule["layer"], FILL)).insert(fill)
         print(line, flush=True)

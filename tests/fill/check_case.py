@@ -19,8 +19,16 @@ def shape_counts(layout, cell, skip_fill):
     return {key: value for key, value in counts.items() if value}
 
 
+# Fill space of each metal from the SG13G2 layout rules (MFil.c, TM1Fil.c, TM2Fil.c)
+SPACE = {"Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42, "Metal5": 0.42,
+         "TopMetal1": 3.0, "TopMetal2": 3.0}
+
+
 def main():
+    # check_case.py BEFORE.gds AFTER.gds TOP [X1,Y1,X2,Y2]: with a box, every metal fill shape
+    # must lie inside it at the layer's fill space from its edges (fill.py --within)
     before_path, after_path, top_name = sys.argv[1:4]
+    within = [float(value) for value in sys.argv[4].split(",")] if len(sys.argv) > 4 else None
     before, after = db.Layout(), db.Layout()
     before.read(before_path)
     after.read(after_path)
@@ -64,11 +72,22 @@ def main():
         if name not in MACRO_OWNS and not over:
             faults.append(f"no {name} fill over the macro, which leaves that layer free")
 
+    if within is not None:
+        for name, space in SPACE.items():
+            inner = db.Region(db.Box(*(round(value / after.dbu) for value in within)))
+            inner = inner.sized(-round(space / after.dbu))
+            outside = fill(name) - inner
+            if not outside.is_empty():
+                box = outside.bbox()
+                faults.append(f"{name} fill outside {sys.argv[4]} less {space} um, "
+                              f"{outside.count()} pieces, first at ({box.left * after.dbu:.3f}, {box.bottom * after.dbu:.3f})")
+
     for fault in faults:
         print(f"FILL CASE FAIL {fault}")
     if faults:
         sys.exit(1)
-    print("FILL CASE PASS fill only in the top cell, off outlines, and around the macro's layers")
+    where = f", and metal fill inside {sys.argv[4]} at its space" if within is not None else ""
+    print(f"FILL CASE PASS fill only in the top cell, off outlines, and around the macro's layers{where}")
 
 
 if __name__ == "__main__":

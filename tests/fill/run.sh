@@ -54,6 +54,25 @@ fi
 cat "$BUILD/fill.log"
 "$PYTHON" tests/fill/check_case.py "$BUILD/case.gds" "$BUILD/filled.gds" fill_case || status=1
 
+# Fill within a box, as a partition is filled within its core: no metal fill outside the box at its
+# space, and the check finds the whole die's fill outside the same box
+WITHIN=20,20,280,280
+if ! "$PYTHON" scripts/fill.py "$BUILD/case.gds" fill_case "$BUILD/within.gds" --within "$WITHIN" > "$BUILD/within.log" 2>&1; then
+  cat "$BUILD/within.log"
+  fault "fill.py --within stopped"
+else
+  grep "^fill: metal fill within" "$BUILD/within.log"
+  "$PYTHON" tests/fill/check_case.py "$BUILD/case.gds" "$BUILD/within.gds" fill_case "$WITHIN" || status=1
+fi
+if "$PYTHON" tests/fill/check_case.py "$BUILD/case.gds" "$BUILD/filled.gds" fill_case "$WITHIN" > "$BUILD/outside.log" 2>&1; then
+  fault "the box check passed the whole die's fill"
+else
+  grep -q "fill outside $WITHIN" "$BUILD/outside.log" || fault "the box check failed for another reason ($(head -n 1 "$BUILD/outside.log"))"
+fi
+if "$PYTHON" scripts/fill.py "$BUILD/case.gds" fill_case "$BUILD/wrong.gds" --within 20,20,320,280 > "$BUILD/wrong.log" 2>&1; then
+  fault "fill.py accepted a box beyond the die"
+fi
+
 # After fill: density and the fill rules of the main deck
 drc after "$BUILD/filled.gds" --density_only || fault "the density deck failed after fill ($(grep -o "Violated rules are.*" "$BUILD/after.log"))"
 grep -E "Density % =" "$BUILD/after.log" | sed 's/.*: //'
