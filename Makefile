@@ -413,7 +413,7 @@ ci-signoff-chan_group:
 # Every level from RTL to GDS, the partition's views from its final database, then the sign-off
 # command at both levels and the project's own checks. It takes hours and runs outside CI.
 SIGNOFF_STEPS := signoff-chan_group signoff-snowbell record-keep check-floorplan check-floorplan-selftest-top scan-shift fourstate \
-  tm2-spacing current-density flat-timing clock-report power-breakdown handoff
+  tm2-spacing block-fill-clearance current-density flat-timing clock-report power-breakdown handoff
 
 .PHONY: signoff build-all signoff-checks record-start $(SIGNOFF_STEPS)
 
@@ -479,6 +479,12 @@ fourstate:
 tm2-spacing:
 	bash tests/checks/run.sh
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(SNOWBELL_RESULTS)/6_final.gds snowbell
+
+# The top's own metal against the partitions' fill, in the partitions' outlines, where the top's
+# router may use the margins that the partition's abstract leaves open
+block-fill-clearance:
+	bash tests/checks/run.sh
+	$(PYTHON_EXE) scripts/block_fill_clearance.py $(SNOWBELL_RESULTS)/6_final_filled.gds snowbell chan_group
 
 # Grid current from each level's sign-off run (its layout and IR-drop folders)
 TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef

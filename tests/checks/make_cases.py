@@ -1,4 +1,5 @@
-"""Small good and bad inputs for check_tm2_spacing.py and check_current_density.py."""
+"""Small good and bad inputs for check_tm2_spacing.py, check_current_density.py and
+block_fill_clearance.py."""
 import os
 import sys
 
@@ -97,3 +98,30 @@ cases = {
 for name, case in cases.items():
     os.makedirs(f"{folder}/ir_{name}", exist_ok=True)
     write_text(f"{folder}/ir_{name}/VDD.current.csv", header + "".join(case.values()))
+
+
+# Clearance between the top's metal and a block's fill: a 40 x 40 um block with a Metal4 wire in
+# its core and fill squares beside its north edge, and a top-level Metal4 wire along that edge,
+# inside the outline. space: the wire's gap to the fill, None for no wire; overlap: the wire runs
+# over a square.
+def write_block_case(path, gap, overlap=False):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("case")
+    block = layout.create_cell("block")
+    metal4 = layout.layer(50, 0)
+    fill4 = layout.layer(50, 22)
+    block.shapes(layout.layer(189, 4)).insert(db.DBox(0, 0, 40, 40))
+    block.shapes(metal4).insert(db.DBox(5, 5, 35, 6))
+    for x in (5, 12, 19, 26):
+        block.shapes(fill4).insert(db.DBox(x, 33, x + 5, 38))
+    top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(100, 100))))
+    if gap is not None:
+        y = 100 + 38 - 2 if overlap else 100 + 38 + gap
+        top.shapes(metal4).insert(db.DBox(100, y, 140, y + 0.3))
+    layout.write(path)
+
+
+write_block_case(f"{folder}/fill_clear.gds", 0.42)
+write_block_case(f"{folder}/fill_close.gds", 0.30)
+write_block_case(f"{folder}/fill_over.gds", 0.0, overlap=True)

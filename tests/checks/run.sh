@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Good and bad cases for scripts/check_tm2_spacing.py and scripts/check_current_density.py
+# Good and bad cases for scripts/check_tm2_spacing.py, scripts/check_current_density.py and
+# scripts/block_fill_clearance.py
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -71,6 +72,13 @@ else
   echo "FAIL density_odb: OpenROAD could not write $CASES/grid.odb"
   failed=$((failed + 1))
 fi
+
+# Clearance between the top's own metal and a block's fill
+CLEARANCE="$PYTHON scripts/block_fill_clearance.py"
+expect PASS fill_clear "0 own shapes touch block's fill, 0 pairs closer" $CLEARANCE "$CASES/fill_clear.gds" case block
+expect FAIL fill_close "0 own shapes touch block's fill, 4 pairs closer" $CLEARANCE "$CASES/fill_close.gds" case block
+expect FAIL fill_over "1 own shapes touch block's fill, 0 pairs closer" $CLEARANCE "$CASES/fill_over.gds" case block
+expect FAIL fill_no_block "no cell chan_group" $CLEARANCE "$CASES/fill_clear.gds" case chan_group
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
