@@ -533,7 +533,10 @@ size and SHA-256 of every file, the commit it was built from and each level's si
      - The final layout with metal and active fill. The top's holds the partitions and banks.
    * - LEF
      - ``LEVEL.lef``
-     - Abstract with pins and obstructions, with antenna figures on every signal pin
+     - Abstract with pins and obstructions, with antenna figures on every signal pin. The
+       partition's obstructions on Metal1 to Metal4 cover the extent of its shapes, 5.28 to
+       1,125.12 um by 6.93 to 960.75 um, and leave its west, south and north margins to the level
+       above; its metal fill stays inside its core, 0.42 um or more from the core's edges
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Timing views at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C, each written

@@ -595,6 +595,13 @@ The derivation runs from the partition's height:
    footprints, (348,818 + 637,760) / (3,164.64 x 1,969.38 - 4 x 1,125.12 x 967.68) =
    986,578 / 1,877,354 = 52.55%.
 
+The partition's margins belong to the top's routing. The partition's abstract obstructs
+Metal1 to Metal4 only over the extent of its shapes, 5.28 to 1,125.12 um by 6.93 to 960.75 um,
+so the top's wires may run in its west, south and north margins, beside the plain channels. The
+partition's metal fill is drawn in its own run, without those wires, so it stays inside the
+core, 0.42 um or more from the core's edges; the top keeps its own fill off the partition's
+outline on the layers that the partition fills, and the margins carry no fill.
+
 A taller partition makes a taller die, which at 1.6:1 is also wider, so the top gets more free
 area. The script tries every row count and keeps the one that brings the top nearest 52%.
 Placed, the top stands at 52.65% (``scripts/check_floorplan.py`` on placement b). The die is within the locked

@@ -177,6 +177,10 @@ Figures name their run; `runs/README.rst` has the table of runs.
 - **Metal fill.** Both levels' sign-off and the hand-off read the filled GDS that `make fill`
   writes (`scripts/fill.py`). The partition's leaves Metal5 and TopMetal1 to the top, whose wires
   cross it there; the chip-wide density rules run in the top's sign-off on the top's filled GDS.
+  The partition's abstract obstructs Metal1 to TopMetal1 only over the extent of its shapes, so
+  the top routes wires through the partition's west, south and north margins; the partition's
+  metal fill stays inside its core, at the fill space, and the top keeps its own fill off the
+  partition's outline on the layers that the partition fills, so those margins carry no fill.
 - **Release 1.0** was run once (`runs/release_1_0.rst`): partition signed off, top failed on the
   ECO stage's faults. Lock was not applicable in its release runs, since its clean checkout had
   no locked limits beside it; release 1.1's checkout had, and its lock check passed.
