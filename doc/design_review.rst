@@ -14,7 +14,8 @@ of 0.35 to 0.65 ns), by reviewers who had only the requirements and the changed 
 Rows 42 to 53 come from a review of the clock balance in the ECO stage, by a reviewer who had only
 the requirements and the changed specification. Where those rows name flat timing or the clock
 report in release 1.3, neither ran there, because three open nets of the top stopped them
-(``runs/release_1_3.rst``), and both stand in ``signoff/pending``.
+(``runs/release_1_3.rst``), and both stand in ``signoff/pending``. Row 54 was found by the kit's
+main deck on the top's filled GDS of commit 29a77ba, not by a review.
 Rows 5, 6, 10, 11, 16 and 17 name the first floorplan's bank rows,
 channels and central band, which the second floorplan replaces with bank columns, lanes and a
 corridor (row 18). Each finding held for the plan as reviewed and is handled by the
@@ -486,3 +487,15 @@ of release 1.1 (``runs/release_1_1.rst``), which ran ``make signoff`` from a cle
      - The sentence is limited to the tree stage. The step prints its figures before any change in
        every run.
      - The ECO stage's log against ``make clock-report`` in release 1.3
+   * - 54
+     - The partition's abstract obstructs Metal1 to Metal4 only over the extent of its shapes, so
+       the top routes wires through the partition's west, south and north margins, where the
+       partition's fill, drawn in its own run, lies within 0.42 um of them (M4Fil.c) or under
+       them.
+     - Serious
+     - The partition's metal fill stays inside its core, 0.42 um or more from its edges
+       (``scripts/fill.py --within``), and the top keeps its own fill off the partition's outline
+       on the layers that the partition fills, so the margins carry no fill (:doc:`specification`,
+       Outline). ``make block-fill-clearance`` measures the top's own metal against the partitions'
+       fill inside their outlines.
+     - ``runs/fill_margins.rst``

@@ -679,8 +679,20 @@ DRC count is that of the kit's KLayout decks.
      - 0
      - 
      - 
+   * - `fill_margins`_
+     - both
+     - 29a77ba (partition, top to the routed database before the ECO stage), with the fill of 9738992
+     - routed top, final stage and fill; kit's decks in three cut boxes: 26 markers with the former partition fill, 0 with the changed
+     - 
+     - 
+     - 
+     - 
+     - 26 / 0
+     - 
+     - 
 
 .. _release_1_7: release_1_7.rst
+.. _fill_margins: fill_margins.rst
 .. _release_1_6: release_1_6.rst
 .. _release_1_5: release_1_5.rst
 .. _release_1_4: release_1_4.rst

@@ -174,6 +174,14 @@ Figures name their run; `runs/README.rst` has the table of runs.
   1.5's routed top, on placement estimates). Sign-off holds `scan_en` by case analysis in both
   modes and does not time these paths; the ECO stage's setup repair holds it at 0 as sign-off's
   functional mode does, so that these paths no longer drive it.
+- **Fill in the partition margins.** The top's filled GDS of 29a77ba broke the kit's MnFil.c
+  (Metal4 fill 0.42 um from Metal4 in group 2's north margin): the partition's fill lay in the
+  margins that its abstract leaves to the top's wires. The partition's fill now stays in its core.
+  On the top before the ECO stage (`runs/fill_margins.rst`) the former fill gave 42 top shapes over
+  partition fill and 32 pairs under the fill space (`make block-fill-clearance`), and 26 markers
+  of the kit's decks in three cut boxes; the changed fill gives none. The changed commit has not
+  been through `make signoff`, so the signed layout with it has not been built or signed off;
+  whether sign-off's own drc shows such markers was not seen.
 - **Metal fill.** Both levels' sign-off and the hand-off read the filled GDS that `make fill`
   writes (`scripts/fill.py`). The partition's leaves Metal5 and TopMetal1 to the top, whose wires
   cross it there; the chip-wide density rules run in the top's sign-off on the top's filled GDS.
@@ -235,6 +243,7 @@ checks, each of which has a selftest that must see it fail on a planted fault:
 | `scan-shift` | `scripts/scan_shift.py` | every chain traced and shifted on the final netlists |
 | `flat-timing` | `scripts/flat_timing.sh` | both levels flat on extracted parasitics, the seven pool stages of 32 pairs, port paths of all four copies |
 | `tm2-spacing` | `scripts/check_tm2_spacing.py` | TM2.bR on the top's GDS, straps included |
+| `block-fill-clearance` | `scripts/block_fill_clearance.py` | the top's own metal inside the partitions' outlines against their fill: no shape over it, none nearer than the kit's fill space |
 | `current-density` | `scripts/check_current_density.py` | grid current against the technology LEF's DC limits |
 | `check-floorplan` | `scripts/check_floorplan.py` | utilization by the specification's definition, outline, pins, channels |
 | `clock-report` | `scripts/clock_report.sh` | insertion delay and skew of both levels at every corner and mode, across the boundary in the flat design, and the bank clock slew (at most 0.19 ns at slow) |
